@@ -1,0 +1,750 @@
+Interface specification
+=======================
+
+The destination-resolution block (``lag_top``) contains eight lookup slices
+(``lag_slice``, instances ``u_slice0`` to ``u_slice7``) and the logic that
+configures them. Slice n serves pipe n. Each slice resolves one ingress
+descriptor per cycle into a fabric destination and a CRC-32 hash, and expands
+egress descriptors into copies at one copy per cycle. You configure the tables
+and migrate buckets through an AXI4-Lite slave.
+
+This document gives what is seen at the ports and registers of both levels. Every
+number that a testbench needs is stated here once. Where two requests can meet on
+one address or resource, the outcome is given, or it is stated that the order is
+free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.0 GHz. Slices, staging file, sequencer and broadcast.
+   * - ``axi_clk``
+     - AXI4-Lite clock, 500 MHz, divided from ``clk`` outside the block. Its
+       rising edges coincide with rising edges of ``clk``.
+   * - ``rst_n``
+     - Core reset, active low. Synchronized inside the block to ``clk``.
+   * - ``axi_rst_n``
+     - AXI reset, active low. Synchronized inside the block to ``axi_clk``.
+
+Either reset can be asserted alone, for any length of time of one cycle of its
+own clock or more, and at any point of the traffic.
+
+A core reset alone clears the slice pipelines, the egress queues, the activity
+bits, the staging file, the sequencer, the ECC counters and logs and the
+interrupt status. It leaves every table and every AXI register intact. Lookups
+and copies in flight when it arrives may be lost. Packet order is not kept
+across a core reset (see `Recovery after a core reset`_).
+
+An AXI reset alone returns the AXI slave and the AXI registers to their
+defaults and stops the sequencer (see `Sequencer`_). Lookups and copies
+continue, and the tables, the staging file and the core registers keep their
+contents.
+
+A port never accepts a transfer while the logic behind it is in reset.
+``ing_ready`` and ``egr_ready`` are low from at most four ``clk`` edges after
+``rst_n`` is first sampled low until the slice logic has left reset, and rise
+within six ``clk`` edges after ``rst_n`` is first sampled high. A descriptor
+offered while ready is high is accepted and processed, including one offered in
+the first cycle in which ready is high again.
+
+Top-level ports
+---------------
+
+Per-slice fields are packed into vectors. Slice n uses bits ``[W*n+W-1:W*n]`` of
+a field of width W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Description
+   * - ``ing_valid``
+     - 8
+     - in
+     - ``clk``
+     - Ingress descriptor valid
+   * - ``ing_ready``
+     - 8
+     - out
+     - ``clk``
+     - Slice accepts a descriptor. Low only in reset
+   * - ``ing_key``
+     - 8 x 128
+     - in
+     - ``clk``
+     - Flow key
+   * - ``ing_group``
+     - 8 x 6
+     - in
+     - ``clk``
+     - Group table index
+   * - ``ing_tag``
+     - 8 x 24
+     - in
+     - ``clk``
+     - Returned unchanged with the result
+   * - ``res_valid``
+     - 8
+     - out
+     - ``clk``
+     - Result valid, one cycle. No backpressure
+   * - ``res_dest``
+     - 8 x 6
+     - out
+     - ``clk``
+     - Fabric destination (0 on error)
+   * - ``res_hash``
+     - 8 x 32
+     - out
+     - ``clk``
+     - CRC-32 of the key
+   * - ``res_tag``
+     - 8 x 24
+     - out
+     - ``clk``
+     - Tag of the descriptor
+   * - ``res_error``
+     - 8
+     - out
+     - ``clk``
+     - The lookup failed (see `Lookup errors`_)
+   * - ``egr_valid``
+     - 8
+     - in
+     - ``clk``
+     - Egress descriptor valid
+   * - ``egr_ready``
+     - 8
+     - out
+     - ``clk``
+     - Egress queue has room. Registered
+   * - ``egr_group``
+     - 8 x 8
+     - in
+     - ``clk``
+     - Group list index
+   * - ``egr_hash``
+     - 8 x 16
+     - in
+     - ``clk``
+     - Member selection hash, normally ``res_hash[15:0]``
+   * - ``egr_meta``
+     - 8 x 64
+     - in
+     - ``clk``
+     - Carried unchanged to every copy
+   * - ``cpy_valid``
+     - 8
+     - out
+     - ``clk``
+     - Copy valid, one cycle. No backpressure
+   * - ``cpy_dest``
+     - 8 x 6
+     - out
+     - ``clk``
+     - Destination of the copy
+   * - ``cpy_port``
+     - 8 x 6
+     - out
+     - ``clk``
+     - Member port at that destination
+   * - ``cpy_meta``
+     - 8 x 64
+     - out
+     - ``clk``
+     - Metadata of the descriptor
+   * - ``cpy_last``
+     - 8
+     - out
+     - ``clk``
+     - Last copy of the descriptor
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - 12, 1, 1
+     - in, in, out
+     - ``axi_clk``
+     - Write address channel
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - 32, 4, 1, 1
+     - in, in, in, out
+     - ``axi_clk``
+     - Write data channel. ``s_axi_wstrb`` is ignored
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - 2, 1, 1
+     - out, out, in
+     - ``axi_clk``
+     - Write response channel
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - 12, 1, 1
+     - in, in, out
+     - ``axi_clk``
+     - Read address channel
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - 32, 2, 1, 1
+     - out, out, out, in
+     - ``axi_clk``
+     - Read data channel
+   * - ``irq``
+     - 1
+     - out
+     - ``axi_clk``
+     - Level interrupt (see `Interrupts`_)
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 35, 35
+     - in, out
+     - ``clk``, ``axi_clk``
+     - Scan chains. Chains 0 to 31 are slice n's chains ``4n`` to ``4n+3``,
+       chains 32 and 33 are the top's core chains and chain 34 its AXI chain.
+       ``scan_out`` is 0 before scan insertion
+
+Slice ports
+-----------
+
+The slice has the ``ing_``, ``res_``, ``egr_`` and ``cpy_`` ports of one slice
+with the widths above, and the following. Every slice input except ``clk`` and
+``scan_en`` is registered at the slice boundary, and every slice output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - Core clock
+   * - ``rst``
+     - 1
+     - in
+     - Synchronous reset, active high, from the top's core reset synchronizer
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - in, in, out
+     - Scan. ``scan_out`` is 0 before scan insertion
+   * - ``bc_valid``
+     - 1
+     - in
+     - Broadcast op valid
+   * - ``bc_op``
+     - 3
+     - in
+     - Broadcast op (see `Broadcast ops`_)
+   * - ``bc_addr``
+     - 11
+     - in
+     - Entry or bucket
+   * - ``bc_data``
+     - 64
+     - in
+     - Entry data
+   * - ``bc_inject``
+     - 2
+     - in
+     - ECC error injection for WR_BUCKET
+   * - ``rp_valid``
+     - 1
+     - out
+     - Reply to a QUERY or COMMIT
+   * - ``rp_active``
+     - 1
+     - out
+     - The bucket's activity bit as read by that op
+   * - ``rp_ecc_corrected``
+     - 1
+     - out
+     - A lookup corrected a single-bit error, one cycle
+   * - ``rp_ecc_uncorrectable``
+     - 1
+     - out
+     - A lookup found an uncorrectable error, one cycle
+   * - ``rp_ecc_bucket``
+     - 11
+     - out
+     - Bucket of that ECC event
+
+Tables
+------
+
+Every slice holds its own copy of each table. The top writes all eight copies
+with one broadcast, so the copies hold the same contents except for bucket
+slots, which a COMMIT can leave different during a migration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Entry format
+   * - Group table
+     - 64, indexed by ``ing_group``
+     - ``[10:0]`` base, ``[21:11]`` size, ``[23:22]`` mode (0 disabled,
+       1 hashed, 2 direct, 3 reserved and treated as disabled)
+   * - Bucket table
+     - ``BUCKETS`` (1,024)
+     - ``[5:0]`` cur, ``[11:6]`` next, ``[13:12]`` state (0 stable,
+       3 migrating), ``[19:14]`` SEC-DED check bits
+   * - Group lists
+     - 256, indexed by ``egr_group``
+     - 64-bit bitmap of destinations, bit d for destination d
+   * - LAG members
+     - 64, indexed by destination
+     - ``[63:60]`` count (0 to 10), member port i in ``[6i+5:6i]``
+
+``BUCKETS`` is a build constant. The ID register reports it.
+
+A bucket slot is read as migrating when its state bits are not 00, so a raw
+slot with one flipped state bit counts as migrating. The check bits form an
+extended Hamming code over the 14 data bits ``[13:0]``, generated in the slice.
+Check bit ``c[k]`` (k = 0 to 4) is the XOR of the data bits whose position
+number has bit k set, where data bits ``[13:0]`` take the position numbers
+3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18, 19 in order, and ``c[5]`` is
+the XOR of all 14 data bits and ``c[4:0]``. A single flipped bit (data or check)
+is corrected. Two flipped bits are uncorrectable.
+
+Lookup
+------
+
+A descriptor is accepted at a rising edge of ``clk`` at which ``ing_valid`` and
+``ing_ready`` are both high. Its result is presented with ``res_valid`` high
+for one cycle, exactly eight cycles later (``res_valid`` is sampled high at the
+ninth edge after the accepting edge). Results leave in acceptance order.
+
+The hash is CRC-32 as used by Ethernet (reflected, polynomial 0x04C11DB7,
+initial value and final XOR 0xFFFFFFFF) over the 16 bytes ``key[7:0]``,
+``key[15:8]``, and so on to ``key[127:120]``, in that order. An all-zero key
+hashes to 0xECBB4B55. The key with byte i equal to i hashes to 0xCECEE288.
+
+The group entry is read at ``ing_group``. The bucket is
+
+* ``base + floor(hash * size / 2**32)`` in hashed mode, computed exactly, and
+* ``base`` in direct mode.
+
+The bucket slot is read and the destination is its ``cur`` field, whether the
+slot is stable or migrating. If the slot is migrating, the lookup sets the
+bucket's activity bit.
+
+Lookup errors
+~~~~~~~~~~~~~
+
+A lookup returns ``res_error`` high, ``res_dest`` 0, and sets no activity bit if
+its group is disabled or reserved, if its group is hashed with size 0, or if its
+bucket is ``BUCKETS`` or above. If the slot holds an uncorrectable error, the
+lookup returns ``res_error`` high and ``res_dest`` 0, and sets the activity bit
+if the raw state bits are not 00. ``res_hash`` and ``res_tag`` are valid in
+every case.
+
+A corrected error is invisible in the result. Each corrected or uncorrectable
+lookup is counted (see `ECC counters and logs`_).
+
+Egress
+------
+
+A descriptor is accepted at an edge at which ``egr_valid`` and ``egr_ready``
+are both high. ``egr_ready`` is a registered credit signal. It can fall at any
+time, and a descriptor that is offered while it is low waits.
+
+The group list at ``egr_group`` gives a bitmap. The descriptor produces one copy
+for each set bit d, in increasing order of d, on consecutive cycles. For each
+copy, ``cpy_dest`` is d and ``cpy_meta`` is the descriptor's metadata. The
+member entry of destination d gives ``cpy_port``.
+
+* With count 0, ``cpy_port`` is d.
+* With count n from 1 to 10, ``cpy_port`` is member port
+  ``floor(egr_hash * n / 2**16)``.
+
+``cpy_last`` is high on the descriptor's last copy. Copies leave in acceptance
+order. The first copy appears no earlier than six cycles after acceptance.
+
+An empty bitmap produces no copy. The descriptor is dropped and nothing is
+reported at the ports. You must not leave a group list empty while traffic uses
+it.
+
+The expander delivers one copy per cycle whenever copies are owed, including
+single-copy descriptors back to back. With a descriptor offered in every cycle,
+``cpy_valid`` is high in every cycle of the steady state.
+
+Broadcast ops
+-------------
+
+The top drives the same op to all eight slices in the same cycle. These ports
+are internal to ``lag_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bc_op``
+     - Name
+     - Action in the slice
+     - Reply
+   * - 0
+     - NOP
+     - None
+     - None
+   * - 1
+     - WR_GROUP
+     - Write group entry ``bc_addr[5:0]`` with ``bc_data[45:0]``
+     - None
+   * - 2
+     - WR_LIST
+     - Write group list ``bc_addr[7:0]`` with ``bc_data``
+     - None
+   * - 3
+     - WR_MEMBER
+     - Write member entry ``bc_addr[5:0]`` with ``bc_data``
+     - None
+   * - 4
+     - WR_BUCKET
+     - Write bucket ``bc_addr`` with ``{cur, next, state}`` from
+       ``bc_data[13:0]``, generating check bits. ``bc_inject[0]`` flips stored
+       bit 0 and ``bc_inject[1]`` flips stored bit 12 of the slot. Writing a
+       migrating state clears the bucket's activity bit
+     - None
+   * - 5
+     - CLEAR
+     - Clear the bucket's activity bit
+     - None
+   * - 6
+     - QUERY
+     - None
+     - ``rp_active`` is the activity bit
+   * - 7
+     - COMMIT
+     - If the activity bit is clear, write ``{stable, new, new}`` with new in
+       ``bc_data[5:0]``, else leave the slot unchanged
+     - ``rp_active`` is the activity bit
+
+The broadcast inputs are registered at edge t. The activity bit that QUERY and
+COMMIT read is the value after edge t, and ``rp_valid`` and ``rp_active`` are
+presented after edge t+2, in every slice alike. A CLEAR, or a WR_BUCKET with a
+migrating state, clears the bit at edge t+1. The table write of a WR_* op or a
+COMMIT takes effect at edge t+2.
+
+A lookup accepted at edge a reads its group entry at edge a+1 and its bucket slot
+at edge a+5, and sets the activity bit at edge a+7. An egress descriptor reads
+its group list two edges after acceptance and each member entry two edges
+before its copy appears.
+
+Collisions in a slice
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A table read at the edge at which the same entry is written (every table)
+     - The read returns the new entry. Each read site forwards the write data.
+   * - A table read one edge before the write
+     - The read returns the old entry.
+   * - A table read one edge after the write
+     - The read returns the new entry.
+   * - A lookup sets an activity bit at the edge at which a CLEAR or a
+       migrating WR_BUCKET clears it
+     - The bit is set.
+   * - A COMMIT whose write is suppressed and a lookup that reads the bucket at
+       the suppressed write edge
+     - The lookup reads the slot as stored (migrating). Nothing is forwarded.
+   * - A COMMIT and a lookup of the same bucket that read the slot one to three
+       edges before the COMMIT's write edge (revision A)
+     - The COMMIT writes, and the lookup returns the old destination. This is
+       the revision A erratum (see `Revision A erratum`_).
+
+From the top's ports, lookups of one entry see a table write in acceptance
+order. Each result reflects the entry either before or after the write, and once
+one result reflects it, every later-accepted lookup does too. A lookup accepted
+after the write's AXI response reflects it.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. ``s_axi_wstrb`` is ignored and
+every write writes the whole word. An access to an address that is not listed,
+and a write to a read-only register, completes with SLVERR and has no effect.
+Reserved bits read as 0.
+
+AXI registers
+~~~~~~~~~~~~~
+
+These live in the ``axi_clk`` domain. Their accesses complete in a few
+``axi_clk`` cycles and never depend on the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C41_0400
+     - ``[31:16]`` 0x4C41, ``[15:0]`` ``BUCKETS``
+   * - 0x004
+     - LINK
+     - RO
+     - 0
+     - ``[0]`` the core domain is out of reset and accepts commands
+   * - 0x008
+     - AGE_INTERVAL
+     - RW
+     - 0x1000
+     - ``[23:0]`` aging interval in ``clk`` cycles
+   * - 0x00C
+     - MAX_ROUNDS
+     - RW
+     - 0x10
+     - ``[7:0]`` failed rounds before an entry stalls (0 acts as 1)
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - ``[3:0]`` enable of each IRQ_STATUS bit
+   * - 0x020
+     - CMD_ADDR
+     - RW
+     - 0
+     - ``[10:0]`` entry or bucket of the next command
+   * - 0x024
+     - CMD_DATA0
+     - RW
+     - 0
+     - Low data word of the next command
+   * - 0x028
+     - CMD_DATA1
+     - RW
+     - 0
+     - High data word of the next command
+   * - 0x02C
+     - CMD
+     - WO
+     - 
+     - ``[3:0]`` opcode, ``[9:8]`` inject. A write issues the command
+
+Core registers
+~~~~~~~~~~~~~~
+
+These live in the ``clk`` domain and are read through the command handshake. A
+read completes with SLVERR and data 0 while the link is down (LINK is 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x100
+     - SEQ_STATUS
+     - RO
+     - ``[0]`` running, ``[14:8]`` staged entries (0 to 64), ``[22:16]``
+       stalled entries
+   * - 0x104
+     - STALLED
+     - RO
+     - ``[31]`` valid, ``[10:0]`` a stalled bucket (the one in the lowest
+       stalled staging entry)
+   * - 0x108
+     - IRQ_STATUS
+     - RO
+     - ``[0]`` STALL, ``[1]`` ECC_CORRECTED, ``[2]`` ECC_UNCORRECTABLE,
+       ``[3]`` DONE. Sticky, cleared by CLEAR_IRQ
+   * - 0x180 + 4n
+     - ECC_COUNT n
+     - RO
+     - ``[15:0]`` corrected lookups, ``[31:16]`` uncorrectable lookups of
+       slice n, each saturating at 0xFFFF
+   * - 0x1C0 + 4n
+     - ECC_LOG n
+     - RO
+     - ``[31]`` valid, ``[30]`` uncorrectable, ``[10:0]`` bucket of the first
+       ECC event of slice n since the last CLEAR_ECC
+
+Commands
+~~~~~~~~
+
+A write to CMD issues the command given by its opcode, with CMD_ADDR and
+CMD_DATA0/1 as they are at that moment. The write response comes after the core
+domain has executed or refused the command. It is OKAY when the command was
+executed and SLVERR when it was refused or the link was down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Action
+     - Refused (SLVERR) when
+   * - 0x1
+     - WR_GROUP
+     - Broadcast WR_GROUP to entry ``CMD_ADDR[5:0]``. DATA0 ``[10:0]`` base,
+       ``[26:16]`` size, ``[29:28]`` mode
+     - 
+   * - 0x2
+     - WR_LIST
+     - Broadcast WR_LIST to list ``CMD_ADDR[7:0]`` with ``{DATA1, DATA0}``
+     - 
+   * - 0x3
+     - WR_MEMBER
+     - Broadcast WR_MEMBER to entry ``CMD_ADDR[5:0]`` with ``{DATA1, DATA0}``
+     - count (``DATA1[31:28]``) above 10
+   * - 0x4
+     - WR_BUCKET
+     - Broadcast WR_BUCKET to bucket ``CMD_ADDR``. DATA0 ``[5:0]`` cur,
+       ``[13:8]`` next, ``[17:16]`` state. CMD ``[9:8]`` gives ``bc_inject``
+     - bucket ``BUCKETS`` or above, state 1 or 2, or the bucket is staged
+   * - 0x8
+     - PUSH
+     - Add a staging entry for bucket ``CMD_ADDR``, moving it from DATA0
+       ``[5:0]`` (cur) to DATA0 ``[13:8]`` (new)
+     - bucket ``BUCKETS`` or above, bucket already staged, or 64 entries staged
+   * - 0x9
+     - START
+     - Copy AGE_INTERVAL and MAX_ROUNDS into the core domain and set the
+       sequencer running
+     - 
+   * - 0xA
+     - RESUME
+     - Return the stalled entry of bucket ``CMD_ADDR`` to the rounds, with its
+       round count cleared
+     - no stalled entry for that bucket
+   * - 0xB
+     - CANCEL
+     - Remove the entry of bucket ``CMD_ADDR``. If it was armed, broadcast
+       WR_BUCKET ``{stable, cur, cur}`` first
+     - no entry for that bucket, the entry is armed and not stalled, or any
+       slice has committed it
+   * - 0xC
+     - CLEAR_ECC
+     - Clear every ECC counter and log
+     - 
+   * - 0xD
+     - CLEAR_IRQ
+     - Clear the IRQ_STATUS bits set in ``DATA0[3:0]``
+     - 
+   * - other
+     - 
+     - None
+     - always
+
+Every command is also refused while the link is down. A command refused for any
+reason has no effect.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI write and read presented in the same cycle
+     - The write is taken first. Only one access is in progress at a time.
+   * - A PUSH or WR_BUCKET of a bucket that has a staging entry
+     - Refused with SLVERR. The entry and the tables are unchanged.
+   * - A WR_BUCKET while the sequencer processes other buckets
+     - Executed. The command and the sequencer never issue ops in the same
+       cycle, and which goes first is free.
+   * - CANCEL of an entry after any slice has committed it
+     - Refused with SLVERR. Only RESUME is accepted for it.
+   * - START while the sequencer is running
+     - The new AGE_INTERVAL and MAX_ROUNDS apply from the next aging wait.
+   * - An AXI access in the cycle in which ``axi_rst_n`` is first sampled high
+       again
+     - Not accepted until the AXI slave has left reset. Its readies are low
+       until then.
+   * - A core-bound access (CMD write or core register read) while either
+       reset is asserted, or before LINK reads 1 after a reset
+     - Completes with SLVERR. A command whose access ends with SLVERR because
+       a reset arrived while it was pending may or may not have taken effect.
+       Table writes can be repeated safely.
+   * - Any reset during a command
+     - The command is never executed twice, and no command is executed that
+       software did not issue.
+
+Sequencer
+---------
+
+PUSH fills staging entries, and START sets the sequencer running. While it
+runs, the sequencer works in rounds over every entry that is neither stalled
+nor free.
+
+1. It arms each entry that is not yet armed by broadcasting WR_BUCKET
+   ``{cur, new, migrating}``. An entry is armed only once.
+2. It waits AGE_INTERVAL cycles, with the value copied at the last START.
+3. For each armed entry it broadcasts QUERY. If every slice replies idle it
+   broadcasts COMMIT with the new destination. Each slice that replies idle to
+   the COMMIT has committed, and its bit is set in the entry's commit mask.
+   When all eight have committed, the entry is freed. Otherwise it broadcasts
+   CLEAR and the entry's round count is incremented. An entry whose round count
+   reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
+4. When no entry is left but stalled ones, and at least one entry was freed
+   since the last START, IRQ_STATUS.DONE is set. The sequencer keeps running
+   and takes new entries in its next round.
+
+A slice that has committed a bucket holds it stable, and a stable bucket never
+sets its activity bit, so that slice replies idle in later rounds and cannot
+hold the entry back.
+
+An AXI reset stops the sequencer. It finishes the op in progress and its reply,
+then issues no further QUERY, COMMIT or arming WR_BUCKET until a START. Entries
+keep their state. After the START, the next round begins with a full aging
+wait, so no bucket is committed earlier than AGE_INTERVAL cycles after its
+activity bits were last cleared.
+
+Interrupts
+----------
+
+``irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. It
+follows IRQ_STATUS a few ``axi_clk`` cycles late. IRQ_STATUS is cleared by a
+core reset, so ``irq`` then falls.
+
+ECC counters and logs
+---------------------
+
+Each slice reports every corrected and every uncorrectable lookup. ECC_COUNT n
+counts them, and ECC_LOG n holds the bucket of the first one since the last
+CLEAR_ECC or core reset. Each event also sets IRQ_STATUS.ECC_CORRECTED or
+ECC_UNCORRECTABLE.
+
+Migration and packet order
+--------------------------
+
+In each slice, for a bucket that migrates from destination A to B, every lookup
+that returns A is at least AGE_INTERVAL cycles before the first lookup that
+returns B, except in the window of the revision A erratum.
+
+Revision A erratum
+~~~~~~~~~~~~~~~~~~
+
+In revision A, a lookup that reads a migrating slot sets the activity bit two
+edges later. A COMMIT that checks the bit in that window writes the new
+destination. If a COMMIT broadcast registered at edge t meets a lookup of the
+same bucket accepted at edge a with t = a+4, a+5 or a+6, the lookup returns the
+old destination and the next lookup of the bucket can return the new one at
+once. The CANCEL and MAX_ROUNDS rules are unaffected.
+
+Recovery after a core reset
+---------------------------
+
+A core reset flushes the staging file, so buckets that were migrating can be
+left migrating in some slices and committed in others. After the reset, write
+each bucket that was staged with WR_BUCKET ``{D, D, stable}``, where D is the
+destination that you choose for it. Until then, the slices can disagree on that
+bucket.

@@ -1,0 +1,4 @@
+// Block configuration
+
+// Buckets per slice, a multiple of four from 768 to 1536
+`define LAG_BUCKETS 1024
