@@ -409,8 +409,8 @@ are internal to ``lag_top``.
      - None
    * - 4
      - WR_BUCKET
-     - Write bucket ``bc_addr`` with ``{cur, next, state}`` from
-       ``bc_data[13:0]``, generating check bits. ``bc_inject[0]`` flips stored
+     - Write bucket ``bc_addr`` with cur, next and state from
+       ``bc_data[5:0]``, ``bc_data[11:6]`` and ``bc_data[13:12]``, generating check bits. ``bc_inject[0]`` flips stored
        bit 0 and ``bc_inject[1]`` flips stored bit 12 of the slot. Writing a
        migrating state clears the bucket's activity bit
      - None
@@ -424,8 +424,8 @@ are internal to ``lag_top``.
      - ``rp_active`` is the activity bit
    * - 7
      - COMMIT
-     - If the activity bit is clear, write ``{stable, new, new}`` with new in
-       ``bc_data[5:0]``, else leave the slot unchanged
+     - If the activity bit is clear, write state stable with cur and next
+       both set to ``bc_data[5:0]``, else leave the slot unchanged
      - ``rp_active`` is the activity bit
 
 The broadcast inputs are registered at edge t. The activity bit that QUERY and
@@ -627,7 +627,8 @@ executed and SLVERR when it was refused or the link was down.
    * - 0xB
      - CANCEL
      - Remove the entry of bucket ``CMD_ADDR``. If it was armed, broadcast
-       WR_BUCKET ``{stable, cur, cur}`` first
+       WR_BUCKET first, with state stable and cur and next both set to the
+       entry's cur
      - no entry for that bucket, the entry is armed and not stalled, or any
        slice has committed it
    * - 0xC
@@ -686,7 +687,8 @@ runs, the sequencer works in rounds over every entry that is neither stalled
 nor free.
 
 1. It arms each entry that is not yet armed by broadcasting WR_BUCKET
-   ``{cur, new, migrating}``. An entry is armed only once.
+   with cur set to the entry's cur, next to its new destination and state
+   migrating. An entry is armed only once.
 2. It waits AGE_INTERVAL cycles, with the value copied at the last START.
 3. For each armed entry it broadcasts QUERY. If every slice replies idle it
    broadcasts COMMIT with the new destination. Each slice that replies idle to
@@ -694,6 +696,8 @@ nor free.
    When all eight have committed, the entry is freed. Otherwise it broadcasts
    CLEAR and the entry's round count is incremented. An entry whose round count
    reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
+   A resumed entry rejoins at the next check, which comes at least a full
+   aging wait after the CLEAR of its last failed round.
 4. When no entry is left but stalled ones, and at least one entry was freed
    since the last START, IRQ_STATUS.DONE is set. The sequencer keeps running
    and takes new entries in its next round.
@@ -745,6 +749,7 @@ Recovery after a core reset
 
 A core reset flushes the staging file, so buckets that were migrating can be
 left migrating in some slices and committed in others. After the reset, write
-each bucket that was staged with WR_BUCKET ``{D, D, stable}``, where D is the
+each bucket that was staged with WR_BUCKET, state stable and cur and next
+both set to D, where D is the
 destination that you choose for it. Until then, the slices can disagree on that
 bucket.

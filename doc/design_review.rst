@@ -1,0 +1,230 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only the faults that
+they could show with a failing case. DR-1 to DR-10 are their serious findings
+and L-1 to L-8 the lesser ones. SR-1 to SR-3 came from a second reading of the
+plan. The plan was corrected for every finding, and the design plan and the
+interface specification describe the corrected design. Later work that changes
+the architecture gets the same review.
+
+The last column names the testbench run (``test=NAME``), the Murphi models
+that ``make model`` runs (the message model of the migration protocol and the
+pipeline model of a slice), or the flow run recorded in runs/ that checks the
+case. Where that run does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After an odd number of pushes, an AXI reset alone returns the AXI
+       request toggle to 0 while the core's copy stays 1. The core then
+       executes a push of the reset values and arms bucket 0 to destination 0
+       in every slice. A core reset alone replays the last WR_BUCKET over a
+       bucket that has migrated since.
+     - Serious
+     - Either reset clears both ends of every handshake, each synchronized in
+       its own domain. A core-bound access completes with SLVERR while either
+       end is in reset.
+     - ``test=resets``, with each reset alone in mid-traffic after odd and
+       even request histories, and an access in the first cycle after each
+       reset
+   * - DR-2
+     - In revision B a COMMIT lands in slices 1 to 7 and is suppressed in
+       slice 0. Every later lookup of the now stable bucket in slices 1 to 7
+       matches the compare, so every later COMMIT is suppressed and the entry
+       stalls with the bucket split.
+     - Serious
+     - Only a lookup that read the bucket as migrating counts as a match.
+     - Pipeline model in ``make model``. ``test=erratum`` on revision B, with
+       a heavy flow on a bucket that is stable in some slices.
+   * - DR-3
+     - A lookup reads the bucket at the write edge of a COMMIT whose write is
+       suppressed, but the bypass forwards the new slot. That lookup takes the
+       new destination and the next one the old.
+     - Serious
+     - The bypass hit comes from the final write enable, and the revision B
+       gate sits upstream of that one net.
+     - Pipeline model in ``make model``. ``test=collisions`` in both
+       revisions, with a COMMIT meeting a lookup of its bucket at the write
+       edge and one edge later.
+   * - DR-4
+     - A bucket is committed in slices 0 to 6 and still migrating in slice 7.
+       A new push arms it again everywhere and sends slices 0 to 6 back to the
+       old destination without aging, or a direct WR_BUCKET is overwritten by
+       the pending COMMIT.
+     - Serious
+     - One staged entry per bucket. A push or a direct write of a staged
+       bucket completes with SLVERR. An entry at MAX_ROUNDS stays armed and is
+       resumed or cancelled, never armed again. The interface specification
+       states that packet order is not kept across a core reset and how the
+       tables are restored.
+     - ``test=migration``, with a push and a direct write to a staged bucket
+       and an entry that reaches MAX_ROUNDS and is resumed. Message model in
+       ``make model``.
+   * - DR-5
+     - ``ing_ready`` shares its reset with I0, so it is still high in the
+       cycle the reset arrives and a descriptor is taken and dropped.
+       ``egr_ready``, driven by queue credit, stays high through the reset.
+     - Serious
+     - Each ready takes the reset one cycle ahead of its logic and stays low
+       throughout the reset.
+     - ``test=resets``, with both ports offering a transfer in every cycle
+       and one in the first cycle after the reset ends
+   * - DR-6
+     - With ``BUCKETS`` at 1,536, base 1,400 and size 200 reach bucket 1,599,
+       which indexes a fourth slot and an activity bit that do not exist. At
+       768, buckets 768 to 799 have no activity bit.
+     - Serious
+     - The slice flags a bucket at or above ``BUCKETS``, a hashed group of
+       size 0 and a disabled group with ``res_error``, destination 0 and no
+       activity. The top refuses pushes and bucket writes at or above
+       ``BUCKETS`` and member counts above 10.
+     - ``test=ranges`` at the range edges, and the four-state reset
+       simulation
+   * - DR-7
+     - The macros alone draw at least 31 mW a slice, about 2 W/mm2 over the
+       die before the logic. A point-feed grid figure of 2.7% at 1.6 W/mm2 for
+       feeds 50 um apart scales to about 3.3%, against the top's 1.4%.
+     - Serious
+     - Macro clocks are gated and only the addressed macro is enabled. The top
+       is fed under 16 um pads at about 30 um per rail. The first IR run
+       confirms the pitch and the straps.
+     - Not yet covered. The IR run of each level does not exist yet.
+   * - DR-8
+     - An ICGx1 driving a 25 fF macro clock pin gives about 187 ps of
+       transition at typical, against the 60 ps clock-pin limit, and about
+       290 ps at SS, against the macro's 227 ps.
+     - Serious
+     - The memory wrappers use an ICGx8DC, or an ICG followed by a strong
+       buffer, and the activity groups are sized for their gate.
+     - Not yet covered. The slice's clock and electrical checks need its
+       clock-tree run, which does not exist yet.
+   * - DR-9
+     - The first plan put the top logic in a column between slice columns 1
+       and 2, a gap that is neither plain nor at most 12 um, and mirrored
+       columns 0 and 1 so that their pins faced a neighbour.
+     - Serious
+     - The top logic moves to a north strip, every slice has its control pins
+       on its north edge in one orientation, and every gap between slices is a
+       plain channel of at most 12 um.
+     - Not yet covered. The floorplan check of channel widths and pin sides
+       needs the top's first floorplan run.
+   * - DR-10
+     - Every macro input needs 50 ps of hold against about 33 ps of
+       clock-to-output at FF. Each of about 1,200 inputs a slice then needs
+       two to five buffers, 21 to 28% of the cell estimate, in the channels
+       that hold the critical read path.
+     - Serious
+     - Macros are clocked no later than their launching flops, constant masks
+       are tied, HB cells are allowed for hold, and the remaining buffers
+       (400 um2) are counted in the outline.
+     - Not yet covered. The slice's first placed and clock-tree runs in
+       runs/ do not exist yet.
+   * - L-1
+     - A registered ``scan_en`` at the slice boundary would reach the flops a
+       cycle late, and one held constant in the flow would hide the shift
+       paths from hold repair.
+     - Minor
+     - ``scan_en`` goes unregistered into the slice. The flow's constraints
+       leave it free, and the sign-off modes hold it by case analysis.
+     - Not yet covered. The shift-mode timing and the scan shift simulation
+       through every chain need the scan-stitched netlists.
+   * - L-2
+     - Activity flops behind closed clock gates miss a synchronous reset. A
+       set and a clear at the same edge could lose the set. An uncorrectable
+       error on a migrating bucket could skip the set and let the bucket
+       commit under traffic.
+     - Minor
+     - The gates open during reset, a set wins over a clear, and an
+       uncorrectable error on a migrating bucket sets the bit.
+     - ``test=resets``, ``test=collisions`` and ``test=ecc``
+   * - L-3
+     - A bypass that forwarded the clean write data would hide an injected
+       error from a lookup at the write edge only.
+     - Minor
+     - The bypass forwards the word as stored, with any injected error.
+     - ``test=ecc``
+   * - L-4
+     - If the member choice used the same hash bits as the bucket choice, all
+       flows of one bucket would take one member port.
+     - Minor
+     - The egress hash is the low half of the ingress hash
+       (``res_hash[15:0]``). This is a rule for the user, with no change in
+       the design.
+     - ``test=workload`` drives the egress hash this way
+   * - L-5
+     - Software could count ECC errors but not find the bucket that holds
+       one.
+     - Minor
+     - Each slice reports the bucket of every ECC event, and the top logs the
+       first one of each slice.
+     - ``test=ecc``
+   * - L-6
+     - AXI inputs at 0.9 ns and outputs at 1.0 ns of a 2 ns cycle leave
+       0.1 ns for any path from an input to an output.
+     - Minor
+     - Every AXI ready and response is registered.
+     - Not yet covered. The top's port-budget timing needs its routed run.
+   * - L-7
+     - An outline sized before ``BUCKETS`` is chosen or before the scan flops
+       are swapped in can be too small, and a utilization that leaves out the
+       taps reads low.
+     - Minor
+     - The outline is sized again after ``BUCKETS`` is chosen and after the
+       scan swap, and utilization counts taps.
+     - Not yet covered. The floorplan check in CI reads the first placed
+       slice, which is not recorded in runs/ yet.
+   * - L-8
+     - The farthest slice clock pin is about 470 um from the clock pin, which
+       leaves little of the 240 ps that the top's tree may take.
+     - Minor
+     - The top's tree runs on long M6 and M7 segments with its buffers in the
+       north strip and the row channel.
+     - Not yet covered. The top's clock-tree run does not exist yet.
+   * - SR-1
+     - Software cancels an entry that some slices have already committed.
+       Writing the old destination back moves those slices without aging,
+       and leaving the new one splits the bucket, so no outcome keeps packet
+       order.
+     - Serious
+     - CANCEL is accepted only while no slice has committed the entry, and it
+       writes {cur = cur, next = cur, state = stable} first if the entry was
+       armed. Otherwise it completes with SLVERR and only RESUME is accepted.
+     - ``test=migration``, with a CANCEL before and after a partial commit.
+       Message model in ``make model``.
+   * - SR-2
+     - A core reset clears the two ends of the command handshake at
+       different times. The core end can see a stale request as new and
+       execute a command twice, or clear its acknowledge while the AXI end
+       still waits and lose the command.
+     - Serious
+     - The ends are sequenced by up and down flags. The core end clears its
+       acknowledge only once the AXI end is down, and comes up only after the
+       AXI end has cleared its request. A reset shorter than the other
+       domain's cycle is stretched.
+     - ``test=resets``, with core resets of one cycle and longer during a
+       pending command
+   * - SR-3
+     - An AXI reset during the aging wait returns AGE_INTERVAL to its default
+       or lets the wait end early, so a bucket could commit before its traffic
+       has aged.
+     - Serious
+     - START copies AGE_INTERVAL into the core domain. After an AXI reset no
+       QUERY or COMMIT is issued until a new START, which begins with a full
+       aging wait.
+     - ``test=resets``, with an AXI reset during the aging wait. Message
+       model in ``make model``.
+
+Two points were left to the interface specification. An empty bitmap is
+dropped with nothing reported at the ports. The window of the revision B
+compare is set by the pipeline model to the lookups that read the bucket from
+one edge before to one edge after the edge that registers the COMMIT.

@@ -1,0 +1,264 @@
+Integration notes
+=================
+
+``lag_top`` is a hard block that resolves fabric destinations for the eight
+pipes of the packet processor. You connect each pipe's ingress descriptors and
+results on the north edge, its egress descriptors and copies on the south edge,
+and the AXI4-Lite slave, clocks, resets and scan on the west edge. The block is
+about 358 x 294 um in the planned floorplan (the design plan, section Die
+size). The ports, registers and commands are specified in the interface
+specification. This note gives what the chip needs around the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+     - Source
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Chip clock tree
+   * - ``axi_clk``
+     - 500 MHz
+     - 50 MHz
+     - The chip's clock generator, dividing ``clk`` by two
+
+The two clocks are synchronous and the block times every path between them. The
+rising edges of ``axi_clk`` must coincide with rising edges of ``clk`` at the
+pins, so drive ``axi_clk`` with the divided clock itself and balance it with
+``clk`` as for any pair of related clocks. There is no asynchronous clock.
+
+Inside the block, ``clk`` reaches every register (the slices' included) at most
+590 ps after its pin, and ``axi_clk`` at most 700 ps after its pin. The skew
+over all registers is at most 100 ps. The parser and the traffic manager work
+to the same figures, so your tree needs no padding for this block. Port
+budgets count from the mean clock arrival at the block's port registers, so
+they hold whatever the insertion delay within these limits.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low, and each is synchronized inside the
+block to its own clock. You can assert either one alone, for one cycle of its
+clock or longer, at any point in the traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Keeps running or intact
+   * - ``rst_n``
+     - Slice pipelines and egress queues, activity bits, staging file,
+       sequencer, ECC counters and logs, interrupt status
+     - Every table and every AXI register. The AXI slave keeps answering.
+   * - ``axi_rst_n``
+     - AXI slave and AXI registers, to their defaults. The sequencer stops
+       after its current op.
+     - Lookups and copies, the tables, the staging file and the core
+       registers
+
+No port accepts a transfer while the logic behind it is in reset.
+``ing_ready`` and ``egr_ready`` are low throughout a core reset, and the AXI
+readies are low while the AXI slave is in reset.
+
+While the core domain is down, or the command link between the domains has not
+come up again after either reset, every access that needs the core domain (a
+CMD write or a core register read) completes with SLVERR. Poll LINK until it
+reads 1 before you issue commands. After an AXI reset, write AGE_INTERVAL and
+MAX_ROUNDS again if you do not use their defaults, and issue START to let the
+sequencer continue. START begins with a full aging wait.
+
+A core reset flushes the staging file, so a bucket that was migrating can be
+left with different destinations in different slices, and packet order is not
+kept across the reset. After it, write every bucket that was staged with
+WR_BUCKET {cur = D, next = D, state = stable}, choosing D for each. The
+interface specification, section Recovery after a core reset, gives the rule.
+
+Pins and edges
+--------------
+
+Each per-slice field is a packed vector, and slice n uses bits
+``[W*n+W-1:W*n]`` of a field of width W. The pins of slice n sit on its own
+stretch of the north and south edges, above and below its column (slices 0 to
+3 in the north row, slice n in column n mod 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - North
+     - ``ing_`` and ``res_`` of all eight slices
+     - 1,792
+     - M5 and M7
+   * - South
+     - ``egr_`` and ``cpy_`` of all eight slices
+     - 1,344
+     - M5 and M7
+   * - West
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_``, ``irq``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 182
+     - M4 and M6. The clock pins lie beside the north strip.
+
+Port budgets
+------------
+
+The budgets below are the part of the cycle that the logic outside the block
+may use. Inputs are timed with a BUFx2 driver and outputs into 10 fF. The clock
+pins are driven by a BUFx4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ing_valid``, ``ing_key``, ``ing_group``, ``ing_tag``
+     - North
+     - ``clk``
+     - 450 ps
+     -
+   * - ``ing_ready``, ``res_``
+     - North
+     - ``clk``
+     -
+     - 500 ps
+   * - ``egr_valid``, ``egr_group``, ``egr_hash``, ``egr_meta``
+     - South
+     - ``clk``
+     - 400 ps
+     -
+   * - ``egr_ready``, ``cpy_``
+     - South
+     - ``clk``
+     -
+     - 550 ps
+   * - ``s_axi_``, ``irq``
+     - West
+     - ``axi_clk``
+     - 0.9 ns
+     - 1.0 ns
+   * - ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - West
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - Every port, shift mode
+     -
+     -
+     - 3.0 ns
+     - 3.0 ns
+
+Every AXI ready and response is registered inside the block, so no path runs
+from an AXI input to an AXI output. ``egr_hash`` is expected to carry
+``res_hash[15:0]`` of the same packet.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its signals use M1 to M7, and M8
+and M9 carry only its power grid, whose pins are on M9. The block assumes that
+the chip's grid feeds it under pads of 16 um placed at a pitch of about 30 um
+per rail on M9 over the whole block, the two rails interleaved (for example a
+checkerboard of about 21 um, which puts pads of one rail about 30 um apart).
+If your grid feeds the block more sparsely, tell the block team, because the
+block's IR budget rests on this density.
+
+The static IR drop from those pads down to the cells is held to 2% per rail
+inside the block, 1.4% in the top's grid and 0.6% inside each slice. The drop
+in the chip's grid above the pads is yours. The plan estimates the block's
+power at about 0.3 W, 0.4 to 0.5 A a rail at 0.7 V. That is an estimate from
+the plan that rests on typical-only memory views. The workload power and the
+IR runs of both levels will give the figures, and none has been made yet.
+
+Scan
+----
+
+The block has 35 scan chains, each within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Logic
+   * - 0 to 31
+     - ``clk``
+     - Slice n holds chains 4n to 4n+3
+   * - 32 and 33
+     - ``clk``
+     - Top core domain
+   * - 34
+     - ``axi_clk``
+     - Top AXI domain
+
+Hold ``scan_en`` at 0 in functional mode, because the sign-off of the
+functional mode assumes it. In the shift mode, set ``scan_en`` to 1 and shift
+with ``clk`` at 100 MHz and ``axi_clk`` at 50 MHz. Every clock gate opens
+while ``scan_en`` is 1.
+
+Hand-off views
+--------------
+
+Both revisions are delivered at both levels. ``make handoff`` builds the views
+from a clean checkout into ``build/handoff/``, one folder for each level and
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - Routed layout with the macros' layouts merged
+   * - LEF
+     - Abstract with pins, obstructions and the M9 supply pins
+   * - Liberty
+     - Timing model at the slow (SS) and fast (FF) corners, one file each
+   * - Netlist
+     - Verilog of the routed design, scan chains included
+   * - SPEF
+     - Extracted parasitics at each corner
+   * - SDC
+     - Constraints of the functional and shift modes
+
+The slice views are used inside ``lag_top`` only, and you need them only for a
+flat analysis. The SDC names the port budgets above, so you can check that
+your own constraints agree with it.
+
+Revisions
+---------
+
+Revision A is the base design. It has one erratum. A lookup that reads a
+migrating bucket sets its activity bit two edges later. A COMMIT whose
+activity check falls in that window writes the new destination, so one packet
+can follow the old destination after its successor took the new one. The
+window and its exact timing are in the interface specification, section
+Revision A erratum. Revision A is the design of the current stepping, whose
+timing the customer's failover qualification has measured.
+
+Revision B is the same design with a functional ECO. Each slice compares the
+COMMIT's bucket with the lookups that have read it as migrating but not yet
+set its activity bit. A match suppresses the write and reports the bucket as
+active, and the sequencer retries in its next round. Ports, registers, pins,
+outline and clock tree are the same as in revision A, so the two sets of views
+are interchangeable in the chip. The change alters timing that the failover
+qualification has measured, so revision B belongs to the next stepping. Both
+levels of revision B go through sign-off again.

@@ -1,0 +1,849 @@
+Design plan
+===========
+
+The destination-resolution block serves the eight pipes of a VOQ chassis
+packet processor. It contains eight identical lookup slices and the logic that
+configures them. Each slice resolves one ingress descriptor per cycle into a
+fabric destination and a CRC-32 hash, and expands egress descriptors into
+copies at one copy per cycle. The top holds the AXI4-Lite registers, a staging
+file of bucket changes, the migration sequencer and the broadcast that writes
+all eight copies of every table.
+
+The block is built in ASAP7 as two levels. ``lag_slice`` is hardened once and
+placed eight times. ``lag_top`` contains the top logic and the instances
+``u_slice0`` to ``u_slice7``, and slice n serves pipe n. Revision A is the base
+design. Revision B is the functional ECO described in `Revision B`_, applied to
+the routed revision A databases.
+
+What you see at the ports and registers of both levels, with every number that
+a testbench needs, is in the interface specification. This document explains
+how the block is built, and derives its sizes and margins in `Sizes and
+margins`_. Those figures are estimates from the plan, and the runs that will
+confirm them are listed in `Status of the figures`_.
+
+Slice
+-----
+
+Ingress pipeline
+~~~~~~~~~~~~~~~~
+
+A descriptor accepted at edge a moves down nine registers. No stage can stall,
+because results have no backpressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - I0
+     - a
+     - Input register. ``ing_ready`` takes the reset one cycle ahead of I0, so
+       no descriptor is accepted at the edge that resets I0.
+   * - I1
+     - a+1
+     - First half of the CRC-32 XOR tree. The group table macro that group[5]
+       selects reads word group[4:0] at this edge, and the other stays idle.
+   * - I2
+     - a+2
+     - CRC-32 complete. The group entry is selected by group[5] and
+       registered.
+   * - I3
+     - a+3
+     - Scaling multiply hash[31:0] x size[10:0]. The eleven partial-product
+       rows are reduced to carry-save form.
+   * - I4
+     - a+4
+     - Final add, bucket = base + floor(hash x size / 2^32), or base in direct
+       mode. A bucket at or above ``BUCKETS``, a hashed group of size 0 or a
+       disabled group marks the lookup as an error.
+   * - I5
+     - a+5
+     - The bank that bucket[1:0] selects reads its word. Only that bank is
+       enabled.
+   * - I6
+     - a+6
+     - Bank select, slot select and collision bypass, registered. This is a
+       one-cycle path from the macro.
+   * - I7
+     - a+7
+     - SEC-DED decode and correction, destination chosen. The activity bit is
+       set if the raw state bits read migrating and the lookup is not an
+       error.
+   * - I8
+     - a+8
+     - Result register. ``res_valid`` is high in the cycle after edge a+8.
+
+The multiply is exact. Its eleven rows of 32 bits are reduced in about five
+levels of full adders, using the column reduction of partial-product arrays
+described in the reference thesis on hardware arithmetic operators, section
+1.9.
+
+Egress pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - E0
+     - Input register and descriptor queue. ``egr_ready`` is a registered
+       credit signal, forced low in reset one cycle ahead of the logic behind
+       it.
+   * - E1
+     - Group list read address. Only the list macro that egr_group[7] selects
+       is enabled.
+   * - E2
+     - Bitmap selected and queued with its hash and metadata.
+   * - E3
+     - Expander. Find-first-set on the remaining mask, clear that bit, detect
+       the last bit and load the next bitmap, all in one cycle.
+   * - E4
+     - LAG member read address (the destination).
+   * - E5
+     - Member index = (hash x count) >> 16, member port selected. Count 0
+       gives port = destination.
+   * - E6
+     - Copy register. ``cpy_last`` marks the descriptor's last copy.
+
+A descriptor whose bitmap has one bit is followed by the next descriptor's
+first copy in the next cycle, so single-copy traffic also runs at one copy per
+cycle. An empty bitmap is dropped without a copy. The member choice uses
+``egr_hash``, which is expected to be ``res_hash[15:0]``, so that it does not
+follow the bucket choice, which depends mostly on the high bits of the hash.
+
+Activity bits and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice holds one activity flop per bucket (``BUCKETS`` flops), clock-gated
+in groups. A lookup sets its bucket's bit at I7 only when the slot reads
+migrating, so a bucket that is stable in a slice never holds the sequencer
+back. A CLEAR, or a WR_BUCKET that writes the migrating state, clears the bit.
+A set and a clear at the same edge leave it set. The groups' clock gates open
+during reset, because the reset is synchronous and must reach every flop.
+
+The top drives ``bc_valid``, ``bc_op``, ``bc_addr``, ``bc_data`` and
+``bc_inject`` to all eight slices in the same cycle. Each slice registers them
+at its boundary, decodes the op and answers QUERY and COMMIT on ``rp_valid``
+and ``rp_active`` a fixed number of cycles later, the same in every slice. The
+ops, their timing and their collisions with lookups are given in the interface
+specification, sections Broadcast ops and Collisions in a slice. A COMMIT
+writes only if the bucket's activity bit is clear. The ECC event outputs
+(``rp_ecc_corrected``, ``rp_ecc_uncorrectable`` and ``rp_ecc_bucket``) pulse
+for every corrected or uncorrectable lookup, independently of the ops.
+
+Memories
+--------
+
+Every table is an ASAP7 fakeregfile macro behind a wrapper. A macro has one
+read port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and one write port
+with a bit mask. The kit's Liberty gives read data 218 ps after ``rclk``, 50 ps
+of setup and of hold on every input, 25 fF on each clock pin and 1.345 pJ for
+each clock edge. The kit's behavioural models have the wrong ports, so the
+project keeps its own models with the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Table
+     - Macros per slice
+     - Word
+     - Contents
+   * - Group table
+     - 2 x ``fakeregfile_32x46``
+     - 46 bits
+     - Base, size and mode of 64 groups. group[5] selects the macro.
+   * - Bucket table
+     - 4 x ``fakeregfile_128x64``
+     - 64 bits
+     - Three 20-bit bucket slots of cur, next, state and six check bits.
+       Bits [63:60] are unused.
+   * - Group lists
+     - 2 x ``fakeregfile_128x64``
+     - 64 bits
+     - A bitmap of 64 destinations for each of 256 lists. egr_group[7] selects
+       the macro.
+   * - LAG members
+     - 1 x ``fakeregfile_64x64``
+     - 64 bits
+     - Member count and up to ten 6-bit member ports of each destination.
+
+Bucket b lives in bank b[1:0], word b[8:2] and slot b[10:9], which is the same
+as word (b>>2) mod 128 and slot (b>>2) div 128. Consecutive buckets of a group
+therefore spread over the four banks. The three slots hold 1,536 buckets, so
+every accepted value of ``BUCKETS`` (768 to 1,536, a multiple of four) fits the
+same four macros. ``BUCKETS`` sets only the activity array and the legal range,
+and it comes from one include read by both levels, because the slice is
+instantiated without parameter overrides. If you change it, the slice outline
+is sized again (see `Slice area`_).
+
+SEC-DED check bits are generated in the slice on every bucket write and
+checked at I7. A single flipped bit is corrected and two are reported as
+uncorrectable, which gives ``res_error`` and destination 0. The state is coded
+stable 00 and migrating 11, and the activity check reads the raw bits, so a
+slot with one flipped state bit counts as migrating. An uncorrectable error on
+a migrating bucket therefore still sets the activity bit, and the sequencer
+cannot commit that bucket under traffic. The code itself is defined in the
+interface specification, section Tables.
+
+Wrappers
+~~~~~~~~
+
+Each wrapper gates ``rclk`` with the read enable and ``wclk`` with the write
+enable. Clock-pin energy dominates the macros' Liberty power (see `Power`_), and
+only the macro that an access addresses is enabled. A 25 fF clock pin needs a
+strong gate. An ICGx1 gives about 187 ps of transition at typical, against the
+60 ps clock-pin limit, and about 290 ps at SS, against the macro's 227 ps. The
+wrappers therefore use an ICGx8DC, which gives about 26 ps at typical and
+40 ps at SS into 25 fF, or an ICG followed by a strong buffer.
+
+The 50 ps hold time is met by clocking each macro no later than the flops that
+launch into it and by tying the constant write masks (group table, group lists
+and members). The hold buffers that remain are counted in the slice area.
+
+The Liberty views are typical only, so every macro instance carries a 10%
+cell-delay derate at every corner. The read then takes 240 ps late and 196 ps
+early. Every figure that rests on these views is an estimate.
+
+Collision bypass
+~~~~~~~~~~~~~~~~
+
+A macro read of a word that is written at the same edge is undefined on the
+written bits. Every read site therefore compares its read address with the
+write address of the same edge and forwards the write data, merged with the
+stored bits that the write leaves alone. For the bucket table the hit is taken
+from the final write enable, after the activity check (and, in revision B,
+after the compare), so a suppressed COMMIT is never forwarded. The bypass
+forwards the word as stored, with any injected error, so a lookup at the write
+edge sees the same word as a lookup one edge later.
+
+Top
+---
+
+Clock domains and the command handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and its registers run on ``axi_clk``. The staging file, the
+sequencer, the broadcast, the reply collection and every status that describes
+them run on ``clk``. Every AXI ready and response is registered, because the
+input and output budgets (0.9 ns and 1.0 ns of a 2 ns cycle) leave no room for
+a path from an input to an output.
+
+A command or a core register read crosses to ``clk`` through a toggle
+handshake. The AXI end toggles a request and holds the command fields, and the
+core end executes or refuses the command and toggles an acknowledge with the
+result. Toggles do not depend on which ``clk`` edge lines up with an
+``axi_clk`` edge.
+
+Resets must neither lose nor repeat a command. Each end has an up flag that
+the other end sees through a synchronizer. A reset of either domain takes the
+AXI end down, which ends any pending access with SLVERR and clears its
+request. The core end clears its acknowledge only once it sees the AXI end
+down, and comes up only after the AXI end has cleared its request. The AXI end
+comes up last, and the LINK register then reads 1. A reset shorter than the
+other domain's cycle is stretched, so that both ends see it. While either end
+is down, every access that needs the core domain completes with SLVERR.
+
+Staging file and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging file holds 64 entries. Each entry holds a bucket, its current and
+new destination, its state (armed, stalled), its round count and a commit mask
+of eight bits. A bucket has at most one entry, and a PUSH or a direct
+WR_BUCKET of a staged bucket is refused. This keeps a second writer from
+moving or reverting slices without aging.
+
+The sequencer works in rounds. It arms each new entry once with WR_BUCKET
+{cur = cur, next = new, state = migrating}, waits AGE_INTERVAL cycles and sends
+QUERY. If all eight slices reply idle it sends COMMIT, and each slice that
+replies idle to the COMMIT is marked in the commit mask. Otherwise it sends
+CLEAR and the entry waits another round. An entry that reaches MAX_ROUNDS
+stalls, stays armed and raises STALL. You then resume it with RESUME, or
+cancel it with CANCEL.
+
+A partly committed entry cannot be cancelled with packet order kept, because
+the committed slices already send the bucket to the new destination. CANCEL is
+therefore accepted only while no slice has committed the entry, and an armed
+entry can be cancelled only while it is stalled. CANCEL then writes
+{cur = cur, next = cur, state = stable} first if the entry was armed. After any
+slice has committed, CANCEL is refused with SLVERR and only RESUME remains.
+
+START copies AGE_INTERVAL and MAX_ROUNDS into the core domain, so an AXI reset,
+which returns the AXI registers to their defaults, cannot shorten a wait in
+progress. After an AXI reset the sequencer finishes its current op and issues
+no QUERY, COMMIT or arming WR_BUCKET until the next START, and that START
+begins with a full aging wait.
+
+A core reset flushes the pipelines and the staging file, so packet order is
+not kept across it. The interface specification, section Recovery after a core
+reset, gives the writes that restore one destination per bucket.
+
+Revision B
+~~~~~~~~~~
+
+In revision A a lookup that has read a migrating bucket sets its activity bit
+two edges later. A COMMIT whose activity check falls in that window writes the
+new destination, and the next lookup of the same flow can take it while the
+earlier packet still goes to the old one. The interface specification, section
+Revision A erratum, states the window.
+
+Revision B adds, beside the bucket write enable of each slice, compares of the
+COMMIT's bucket against the lookups that have read it but not yet set its
+activity bit, and two flops. Only a lookup that read the bucket as migrating
+counts, so a slice whose copy is already stable never blocks the sequencer. A
+match suppresses the write upstream of the one net that drives both the macro
+write enable and the bypass hit, and reports active on the COMMIT reply, so
+the sequencer retries. The pipeline model fixes the window as the lookups that
+read the bucket from one edge before to one edge after the edge that registers
+the COMMIT. Its runs with the window narrowed on either side are expected to
+end in a packet-order counterexample.
+
+The change adds at most 150 cells and moves at most 400. Macros, pins,
+outlines and the clock tree stay frozen, and the new flops join existing clock
+leaves and scan chains. The ECO is a script on the routed revision A database,
+and its RTL change is a patch that make applies to a copy.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) enter on their own pins at the west
+edge beside the north strip, where the root buffers sit. ``axi_clk`` is divided
+from ``clk`` outside the block, so the two are synchronous and every path
+between them is timed. The insertion-delay and skew budgets are derived in
+`Clock budget`_.
+
+Each reset pin goes through a two-flop synchronizer in its own domain. Every
+other flop has a synchronous reset, so every flop can be a scan flop. The core
+reset reaches each slice as ``rst``, which the slice registers at its
+boundary. Inside the slice, ``ing_ready`` and ``egr_ready`` take the reset one
+cycle ahead of the logic behind them and rise only after that logic has left
+reset. The tables keep their contents. What each reset alone does, and the
+cycle counts, are given in the interface specification, section Clocks and
+resets.
+
+Scan uses the ASAP7 SDFH flops, swapped in by a script on the database after
+placement. Each slice has four chains and the top has two in the core domain
+and one in the AXI domain, 35 in all. A chain never mixes clock domains. Clock
+gates are ICG cells with SE tied to ``scan_en``. ``scan_en`` is not registered
+at the slice boundary. The flow's constraints leave it free so that the shift
+paths get hold repair, and the sign-off modes hold it by case analysis. In the
+shift mode ``clk`` runs at 10 ns and ``axi_clk`` at 20 ns.
+
+Floorplan
+---------
+
+The slices stand in two rows of four, all in the same orientation. Slice n sits
+in column n mod 4, and slices 0 to 3 form the north row.
+
+.. code-block:: text
+
+                   north edge: ing_ and res_ pins
+   +------------------------------------------------------------+
+   | AXI slave   north strip: sequencer, staging file,          |
+   |             broadcast drivers, north port buffers          |
+   | +-----------+  +-----------+  +-----------+  +-----------+ |
+   | | u_slice0  |  | u_slice1  |  | u_slice2  |  | u_slice3  | |
+   | +-----------+  +-----------+  +-----------+  +-----------+ |
+   |   row channel: repeaters and clock buffers                 |
+   | +-----------+  +-----------+  +-----------+  +-----------+ |
+   | | u_slice4  |  | u_slice5  |  | u_slice6  |  | u_slice7  | |
+   | +-----------+  +-----------+  +-----------+  +-----------+ |
+   |   south strip: south port buffers                          |
+   +------------------------------------------------------------+
+                   south edge: egr_ and cpy_ pins
+
+   west edge (left): clk, axi_clk, rst_n, axi_rst_n, s_axi_, irq, scan_
+
+The north strip holds the top logic. The AXI slave sits at its west end, and
+the sequencer and the broadcast drivers near its middle. The south strip holds
+the south port buffers. Every gap between slices is a plain channel of at most
+12 um. The vertical channels carry no cells, because rows shorter than 14 um
+get no taps. The row channel carries only routing, repeaters and clock
+buffers.
+
+Each slice has its ingress, result, broadcast, reply, clock, reset and scan
+pins on its north edge, and its egress and copy pins on its south edge. The top
+reaches the south row's north-edge pins on M7 across the north row, and the
+north row's south-edge pins on M7 across the south row. Die pins on the north
+and south edges sit on M5 and M7, each above or below the column of the slice
+that it serves. West-edge pins sit on M4 and M6. Those of the AXI slave, the
+resets and ``scan_en`` lie beside the north strip, and the scan pins of each
+slice lie beside the strip or channel that its north edge faces.
+
+Inside a slice, the ingress datapath lies in the north half and the egress
+datapath in the south half. The four bucket banks stand side by side with
+logic channels between them. Their signal pins all lie on one long edge (M4),
+and bank select, bypass, SEC-DED decode and the banks' hold buffers meet in
+those channels. The group table macros sit near the north edge beside the CRC
+and the multiply. The group list and member macros sit near the south edge
+beside the expander.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signal routing
+     - Power
+   * - ``lag_slice``
+     - M1 to M5
+     - Rails on M1 and M2, straps and pins on M5
+   * - ``lag_top``
+     - M1 to M7, crossing the slices on M6 and M7
+     - Rails on M1 and M2 and straps on M5 in the strips and the row channel,
+       a mesh on M8 and M9, which carry nothing else
+
+Power
+-----
+
+The static IR-drop limit of 2% per rail is split between the levels, because
+their drops add. The slice may drop 0.6% from its M5 pins to its cells, and
+the top 1.4% from its feed points to the slices' M5 pins.
+
+The analysis adds a given power to each macro's Liberty power. The Liberty
+power of a macro is mostly its clock pins (1.345 pJ for each edge, so 2.69 mW
+at 1 GHz for a clock that runs every cycle), and the wrappers gate them, so at
+full load about four macros a slice are clocked each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Macro
+     - Per slice
+     - Given power each
+     - Given power
+     - Clocked each cycle
+     - Clock-pin power
+   * - ``fakeregfile_128x64``
+     - 6
+     - 3.0 mW
+     - 18.0 mW
+     - 2 (one bank, one list)
+     - 5.4 mW
+   * - ``fakeregfile_64x64``
+     - 1
+     - 1.5 mW
+     - 1.5 mW
+     - 1
+     - 2.7 mW
+   * - ``fakeregfile_32x46``
+     - 2
+     - 1.0 mW
+     - 2.0 mW
+     - 1
+     - 2.7 mW
+   * - Total
+     - 9
+     -
+     - 21.5 mW
+     - 4
+     - 10.8 mW
+
+The macros of a slice thus draw about 32 mW, an estimate that rests on the
+typical-only views. Without the gates, all 18 macro clock pins would run and
+draw about 48 mW instead of 11 mW.
+
+The top is fed at source points under pads of 16 um at a pitch of about 30 um
+per rail on M9, which the integration notes state as an assumption about the
+chip's grid. M8 and M9 carry the top's grid, and the slices' M5 pins are
+reached through via stacks where the M8 straps cross them. The strap pitch and
+widths are confirmed by the first IR run of each level.
+
+Sizes and margins
+-----------------
+
+Slice area
+~~~~~~~~~~
+
+The macro area comes from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Size
+     - Area
+   * - 2 x ``fakeregfile_32x46``
+     - 6.080 x 16.800 um
+     - 204.3 um2
+   * - 6 x ``fakeregfile_128x64``
+     - 8.360 x 33.600 um
+     - 1,685.4 um2
+   * - 1 x ``fakeregfile_64x64``
+     - 8.360 x 28.000 um
+     - 234.1 um2
+   * - Total
+     -
+     - 2,123.7 um2
+
+Hold buffers come next. A slice has 1,214 macro signal inputs (144 on each
+128x64, 104 on each 32x46 and 142 on the 64x64). When a macro is clocked
+together with its launching flop, an input is short by 50 + 8 - 33 = 25 ps at
+FF (hold time, hold uncertainty and an SDFH clock-to-output). Two HB1xp67 cells
+(0.058 um2 each) cover that. Tying the 284 constant mask inputs leaves 930
+inputs, about 1,860 cells and 110 um2. If the macro clock arrives later than
+the flops, an input needs up to five cells, and all 1,214 inputs then take
+1,214 x 5 x 0.058 = 354 um2. The plan carries 400 um2, which covers the second
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Standard cells, 22,000 x 0.14 um2
+     - 3,080 um2
+   * - Macros
+     - 2,124 um2
+   * - Macro hold buffers
+     - 400 um2
+   * - Sum
+     - 5,604 um2
+   * - Core at 52% utilization, 5,604 / 0.52
+     - 10,777 um2
+   * - Outline, 85 x 127 um
+     - 10,795 um2, aspect 1.49
+
+The average of 0.14 um2 a cell assumes about one cell in seven is a scan flop
+(an SDFHx1 is 0.36 um2, and the activity array alone has 1,024 flops) and the
+rest average about 0.10 um2. Utilization counts standard cells, taps and
+macros over the core at the start of placement, after the scan flops are
+swapped in. The outline is computed again after the first synthesis and once
+``BUCKETS`` is chosen. The aspect is close to its 1.5 limit, so any growth goes
+into the width. A tall slice keeps the die narrow, which shortens the longest
+clock route (see `Clock budget`_). The macros take 20% of the outline, and the
+four banks side by side take 33.4 um of the 85 um width, which leaves about
+52 um for the logic channels beside them.
+
+Die size
+~~~~~~~~
+
+With every channel at its 12 um limit, the core is 4 x 85 + 3 x 12 = 376 um
+wide. Its height is two slice rows, one row channel and the two strips,
+2 x 127 + 12 + 21.6 + 5.4 = 293 um. A 1.08 um margin on each side gives a die
+of about 380 x 295 um.
+
+The floorplan uses narrower channels where nothing needs the width. The
+vertical channels are 5.4 um, because they carry no cells, and the row channel
+is 10.8 um. The die is then 4 x 85 + 3 x 5.4 + 2.16 = 358 um wide and
+5.4 + 2 x 127 + 10.8 + 21.6 + 2.16 = 294 um tall.
+
+The north strip is sized by its routing more than by its cells. The top's
+14,000 cells take about 14,000 x 0.14 = 1,960 um2 and the port buffers about
+150 um2, a quarter of a 21.6 um strip. The rest of the strip carries the
+broadcast and reply trunks along the die and the north-edge nets down to the
+slices. The south strip (5.4 um, 20 rows) holds the 1,344 south port buffers,
+about 100 um2.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Edge
+     - Signal pins
+     - Contents
+   * - Slice north edge
+     - 331
+     - ``ing_`` 160, ``res_`` 64, ``bc_`` 81, ``rp_`` 15, clock, reset and
+       scan 11
+   * - Slice south edge
+     - 168
+     - ``egr_`` 90, ``cpy_`` 78
+   * - Die north edge
+     - 1,792
+     - 8 x 224 (``ing_`` and ``res_``)
+   * - Die south edge
+     - 1,344
+     - 8 x 168 (``egr_`` and ``cpy_``)
+   * - Die west edge
+     - 182
+     - AXI 106, ``irq`` 1, scan 71, clocks and resets 4
+
+A slice's 331 north pins use a fifth of the 1,770 M5 tracks along its 85 um
+edge. The 1,792 die north pins, at the 0.096 um minimum pin distance, need
+about 86 um of edge on each of M5 and M7. Across a north-row slice, the 331
+nets to the slice below take 25% of its 1,328 M7 tracks. Across a south-row
+slice, the 168 nets from the slice above take 13%.
+
+Clock budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Segment
+     - Limit
+     - Plan
+   * - ``clk`` pin to any register
+     - 590 ps
+     - about 530 ps
+   * - Slice clock pin to a register
+     - 350 ps
+     - about 300 ps
+   * - ``clk`` pin to a slice clock pin
+     - 240 ps (590 - 350)
+     - about 230 ps, estimate
+   * - ``axi_clk`` pin to any register
+     - 700 ps
+     - matched to the ``clk`` registers it exchanges data with
+   * - Skew over all registers, flat
+     - 100 ps
+     - 60 ps inside a slice, 40 ps over the eight slice pins and the top's
+       registers
+
+In the floorplan's die, the farthest slice clock pin (column 3, south row)
+lies about 470 um from the clock pin. That is about 315 um east to the middle
+of the slice and about 150 um south from the strip to the south row's north
+edge. The top's tree
+reaches it on M6 and M7 with its buffers in the north strip and the row
+channel. On M7 (12.5 ohm and 0.147 fF per um in the kit's RC table), a BUFx12f
+every 120 um takes about 30 ps and its wire about 17 ps at SS, so 0.4 ps a um
+and about 190 ps for the route. The root and the last stage bring it to about
+230 ps, which leaves little of the 240 ps.
+
+The spread inside a slice and the spread over the eight slice pins add, so the
+plan splits the 100 ps as shown. The top's own registers sit next to the clock
+pin but exchange data with the slices, so their tree is delayed to arrive
+within the same 100 ps as the slices' registers. ``axi_clk`` is balanced to the
+core registers at the domain crossing for the same reason.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the customer's. Each counts from the mean clock arrival
+at the registers on the port's paths, so insertion delay does not enter. The
+setup uncertainty is 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 28
+
+   * - Top ports
+     - Edge
+     - Clock
+     - Outside
+     - Left inside the block
+   * - ``ing_`` inputs
+     - North
+     - ``clk``
+     - 450 ps
+     - 520 ps
+   * - ``ing_ready``, ``res_``
+     - North
+     - ``clk``
+     - 500 ps
+     - 470 ps
+   * - ``egr_`` inputs
+     - South
+     - ``clk``
+     - 400 ps
+     - 570 ps
+   * - ``egr_ready``, ``cpy_``
+     - South
+     - ``clk``
+     - 550 ps
+     - 420 ps
+   * - ``s_axi_`` inputs
+     - West
+     - ``axi_clk``
+     - 0.9 ns
+     - 1,070 ps
+   * - ``s_axi_`` outputs, ``irq``
+     - West
+     - ``axi_clk``
+     - 1.0 ns
+     - 970 ps
+
+The slice's budgets are derived from the top's. Between a die pin and a slice
+pin the top spends at most 150 ps, for the port buffer (about 55 ps at SS into
+25 fF), up to 170 um of M7 across the strip and the other slice row (about
+30 ps), and the offset between the top's and the slice's mean clock arrival.
+The broadcast and reset come from the top's registers. Their clock-to-output
+and a buffered tree to all eight slices, up to 320 um away, take about 350 ps,
+and 50 ps is left for clock offset. The replies reach the top's registers over
+up to 320 um of buffered wire (200 ps), its setup (20 ps) and 80 ps of clock
+offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice ports
+     - Top's part
+     - Slice budget
+     - Left in the slice
+   * - ``ing_`` inputs
+     - 450 + 150 ps
+     - 600 ps
+     - 370 ps
+   * - ``ing_ready``, ``res_``
+     - 500 + 150 ps
+     - 650 ps
+     - 320 ps
+   * - ``egr_`` inputs
+     - 400 + 150 ps
+     - 550 ps
+     - 420 ps
+   * - ``egr_ready``, ``cpy_``
+     - 550 + 150 ps
+     - 700 ps
+     - 270 ps
+   * - ``rst``, ``bc_``
+     - 400 ps
+     - 400 ps
+     - 570 ps
+   * - ``rp_``
+     - 300 ps
+     - 300 ps
+     - 670 ps
+   * - ``scan_in``, ``scan_out``
+     - 450 or 550 + 150 ps
+     - 600 or 700 ps
+     - 370 or 270 ps
+   * - ``scan_en``
+     - 450 + 250 ps
+     - 700 ps
+     - 270 ps
+
+In the shift mode the top's budgets are 3.0 ns of the 10 ns cycle and the
+slice's add the same allowances. Every slice input goes straight to a register
+and every output comes from one, so 270 ps is enough for a clock-to-output
+(about 90 ps at SS) and an output buffer. The slice budgets are confirmed by
+the flat timing of the whole block once both levels are routed.
+
+Ingress latency
+~~~~~~~~~~~~~~~
+
+A descriptor accepted at edge a is in I8 after edge a+8, so ``res_valid`` comes
+eight cycles after acceptance against the limit of 10. The two spare cycles
+could take one more stage in the multiply or after the bucket read if the
+placed timing needed it. That would change the latency and the erratum window
+given in the interface specification.
+
+Single-cycle paths
+~~~~~~~~~~~~~~~~~~
+
+Gate delays below are from the kit's LVT Liberty at SS, about 30 to 55 ps a
+level at 40 ps input slew and 3 fF (NAND2x1, NOR2x1, AO22x1, OR4x1), taken as
+40 ps. Both tables are estimates until the first placed timing.
+
+The bucket read runs from the bank's clock edge at I5 to the I6 register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Bucket read path
+     - Time
+   * - Macro read, 218 ps + 10% derate
+     - 240 ps
+   * - Bank select, 4 to 1 (two levels)
+     - 80 ps
+   * - Slot select, 3 to 1 (two levels)
+     - 80 ps
+   * - Collision bypass, 2 to 1 (one level)
+     - 40 ps
+   * - 5% derate on the logic
+     - 10 ps
+   * - Setup of the I6 register
+     - 25 ps
+   * - Setup uncertainty
+     - 30 ps
+   * - Sum
+     - 505 ps
+   * - Left for channel wiring and clock offset
+     - 495 ps
+
+The bypass hit is formed from registered addresses and the registered write
+enable, in parallel with the macro read, so it is not on this path. The margin
+rests on the typical-only macro view. The real risk is wiring, because the read
+data of four banks, the bank select, the bypass and the hold buffers share the
+channels between the banks.
+
+The expander loop runs from the remaining-mask register back to itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Find-first-set loop
+     - Time
+   * - Mask register clock-to-output
+     - 90 ps
+   * - Lowest set bit, 64-bit prefix OR (six levels)
+     - 240 ps
+   * - Clear that bit
+     - 40 ps
+   * - Last-bit detect, 64-bit zero test (three levels)
+     - 120 ps
+   * - Fan-out of the last-bit select to 64 bits
+     - 50 ps
+   * - Load mux, next bitmap or cleared mask
+     - 40 ps
+   * - 5% derate on the logic
+     - 25 ps
+   * - Setup and setup uncertainty
+     - 55 ps
+   * - Sum
+     - 660 ps
+   * - Margin
+     - 340 ps
+
+The next bitmap waits in the E2 register, so loading it adds only the mux.
+
+IR drop
+~~~~~~~
+
+The IR check runs at the typical corner (0.7 V), so 2% is 14 mV, of which the
+slice may use 4.2 mV and the top 9.8 mV. A slice draws its macros' 32 mW plus
+its logic, which the workload run will give. At the planned 3 to 4 W/mm2 a
+slice takes 32 to 43 mW. With the top, the die draws about 0.3 W, 2.5 to
+3 W/mm2, which is 0.4 to 0.5 A a rail.
+
+A pad every 30 um per rail gives about 120 feed points a rail over the die, so
+each carries about 4 mA. The point-feed figure in the design review
+(finding DR-7, 2.7% at 1.6 W/mm2 for feeds 50 um apart) scales with power
+density and with the square of the spacing to about 1.8% at 3 W/mm2 and 30 um.
+In a grid fed at points, the drop also grows with the logarithm of the spacing
+over the feed's size, and a 16 um pad is about half the spacing rather than a
+via's width. That takes roughly half the drop away, to about 0.9%, within the
+top's 1.4%. This is a rough estimate, and the first IR run of each level
+decides the pad pitch and strap widths.
+
+Status of the figures
+---------------------
+
+Every figure above is an estimate from the plan until the run named here
+replaces it with a measured one, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Confirmed by
+   * - Cell count, average cell area, outline and utilization
+     - First synthesis and placement of the slice
+   * - Hold buffers at the macros
+     - First placed and clock-tree runs of the slice
+   * - Insertion delay and skew
+     - Clock-tree runs of both levels
+   * - Slice port budgets
+     - Flat timing of the routed block
+   * - Bucket read and find-first-set margins
+     - Placed timing of the slice
+   * - Power and IR drop
+     - Workload power and the IR run of each level
+   * - Throughput of one result and one copy per slice per cycle
+     - The testbench's workload run
