@@ -696,11 +696,22 @@ nor free.
    When all eight have committed, the entry is freed. Otherwise it broadcasts
    CLEAR and the entry's round count is incremented. An entry whose round count
    reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
-   A resumed entry rejoins at the next check, which comes at least a full
-   aging wait after the CLEAR of its last failed round.
 4. When no entry is left but stalled ones, and at least one entry was freed
    since the last START, IRQ_STATUS.DONE is set. The sequencer keeps running
    and takes new entries in its next round.
+
+The rounds follow these rules, which the message and pipeline models of the
+migration protocol check (see the protocol models document):
+
+* A round's aging wait begins only after its arming writes and CLEARs have
+  taken effect in every slice.
+* An entry that is pushed or resumed takes part from the next round, which
+  begins with a full aging wait. It never joins the round in progress.
+* The sequencer stops only when no QUERY or COMMIT reply is outstanding, so an
+  entry's commit mask is complete before a CANCEL is judged.
+* A round cut by a stop is not counted and issues no CLEAR. Activity set during
+  the stop can cost one extra round.
+* A START issued while a stop is pending takes effect after the stop.
 
 A slice that has committed a bucket holds it stable, and a stable bucket never
 sets its activity bit, so that slice replies idle in later rounds and cannot
