@@ -435,9 +435,9 @@ migrating state, clears the bit at edge t+1. The table write of a WR_* op or a
 COMMIT takes effect at edge t+2.
 
 A lookup accepted at edge a reads its group entry at edge a+1 and its bucket slot
-at edge a+5, and sets the activity bit at edge a+7. An egress descriptor reads
-its group list two edges after acceptance and each member entry two edges
-before its copy appears.
+at edge a+5, and sets the activity bit at edge a+7. An egress descriptor
+accepted at edge a reads its group list at edge a+1, and each member entry is
+read two edges before its copy is presented.
 
 Collisions in a slice
 ~~~~~~~~~~~~~~~~~~~~~
