@@ -1,0 +1,40 @@
+# Destination-resolution block with its eight slices
+include = "signoff/lag_top.limits.toml"
+design = "designs/lag_top.json"
+
+# axi_clk is clk divided by two outside the block, with coincident rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/lag_top/1_synth.v"
+odb = "build/lag_top/6_final.odb"
+gds = "build/lag_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lag_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lag_top_shift.sdc"]
+
+[[macro]]
+name = "lag_slice"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"

@@ -1,0 +1,1239 @@
+// Test sequences of lag_top_tb
+
+  // ------------------------------------------------------------------
+  // Table set-ups
+  // ------------------------------------------------------------------
+
+  function automatic int current_dest(int bucket);
+    return int'(newest(TBUCKET, bucket) & 64'h3F);
+  endfunction
+
+  // Buckets 0 to 63, the hot hashed group 0 over 0 to 47, the cold group 1
+  // over 48 to 63, a direct group and three groups that fail
+  task automatic setup_base();
+    $display("setting up the base tables");
+    for (int b = 0; b < 64; b++) begin
+      write_bucket(b, (b / 4 * 5 + 3) % 64, 0, 0);
+    end
+    write_group(0, 0, 48, 1);
+    write_group(1, 48, 16, 1);
+    write_group(2, 7, 0, 2);
+    write_group(3, 0, 0, 1);
+    write_group(4, 3, 4, 0);
+    write_group(5, 3, 4, 3);
+    write_list(0, 64'h2);
+    write_list(1, 64'h4);
+    write_list(2, (64'd1 << 5) | (64'd1 << 9));
+    write_list(3, (64'd1 << 17) | (64'd1 << 33) | (64'd1 << 62));
+    write_list(4, 64'd1 << 63);
+    write_list(128, 64'h1);
+    write_list(200, 64'h8);
+    write_list(255, (64'd1 << 4) | (64'd1 << 40));
+    write_member(0, member_value(0, 0, 0));
+    write_member(1, member_value(1, 20, 1));
+    write_member(2, member_value(2, 30, 3));
+    write_member(3, member_value(3, 5, 7));
+    write_member(4, member_value(10, 40, 1));
+    write_member(5, member_value(0, 0, 0));
+    write_member(9, member_value(4, 2, 9));
+    write_member(17, member_value(5, 60, 13));
+    write_member(33, member_value(0, 1, 1));
+    write_member(40, member_value(7, 11, 5));
+    write_member(62, member_value(10, 63, 63));
+    write_member(63, member_value(1, 44, 0));
+    for (int i = 0; i < 128; i++) begin
+      ing_pick[i] = (i < 112) ? 0 : 2 + i % 4;
+    end
+    ing_pick[127] = 1;
+    egr_pick[0] = 0;
+    egr_pick[1] = 0;
+    egr_pick[2] = 0;
+    egr_pick[3] = 0;
+    egr_pick[4] = 1;
+    egr_pick[5] = 1;
+    egr_pick[6] = 1;
+    egr_pick[7] = 128;
+    egr_pick[8] = 128;
+    egr_pick[9] = 200;
+    egr_pick[10] = 200;
+    egr_pick[11] = 4;
+    egr_pick[12] = 2;
+    egr_pick[13] = 2;
+    egr_pick[14] = 3;
+    egr_pick[15] = 255;
+  endtask
+
+  task automatic traffic_all(input int ing_rate, input int egr_rate);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, -1, ing_rate);
+      egress(s, -1, egr_rate);
+    end
+  endtask
+
+  // Push a batch of cold buckets to new destinations
+  task automatic push_batch(input int first, input int count);
+    int b;
+    for (int i = 0; i < count; i++) begin
+      b = 48 + (first + i) % 16;
+      push(b, current_dest(b), (current_dest(b) + 17 + i) % 64);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: every slice offered an ingress and an egress descriptor in
+  // every cycle, with migrations of cold buckets running
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    int batch;
+    real lookup_rate;
+    real copy_rate;
+    power_on_reset();
+    setup_base();
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h8, OKAY);
+    egr_hash_mode = 1;
+    traffic_all(100, 100);
+    wait_cycles(200);
+    window_from = edge_no + 1;
+    window_until = window_from + 4000;
+    $display("steady-state window: edges %0d to %0d", window_from, window_until - 1);
+    batch = 0;
+    while (edge_no < window_until - 200) begin
+      push_batch(batch * 4, 4);
+      start_sequencer();
+      wait_migrations(3000);
+      $display("migration batch %0d done at edge %0d", batch, edge_no);
+      batch++;
+    end
+    wait_until(window_until + 10);
+    if (irq !== 1'b1) begin
+      fail("irq not high with IRQ_STATUS.DONE enabled after the migrations");
+    end
+    drain();
+    lookup_rate = real'(window_results) / (8.0 * real'(window_until - window_from));
+    copy_rate = real'(window_copies) / (8.0 * real'(window_until - window_from));
+    $display("window of %0d cycles: %0d results, %0d copies, %0d migration batches",
+             window_until - window_from, window_results, window_copies, batch);
+    $display("FIGURE lookup_rate %0.4f", lookup_rate);
+    $display("FIGURE copy_rate %0.4f", copy_rate);
+    if (lookup_rate < 0.99 || copy_rate < 0.99) begin
+      fail($sformatf("throughput below one per slice per cycle: lookups %0.4f copies %0.4f", lookup_rate,
+                     copy_rate));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // Check the AXI registers against what the bench last wrote
+  task automatic do_check_axi_registers();
+    do_reg_expect(A_ID, {16'h4C41, 16'(BUCKETS)});
+    do_reg_expect(A_AGE, shadow_age);
+    do_reg_expect(A_MAX_ROUNDS, shadow_max_rounds);
+    do_reg_expect(A_IRQ_ENABLE, shadow_irq_enable);
+    do_reg_expect(A_CMD_ADDR, shadow_addr);
+    do_reg_expect(A_CMD_DATA0, shadow_data0);
+    do_reg_expect(A_CMD_DATA1, shadow_data1);
+  endtask
+
+  task automatic do_check_core_cleared();
+    int running;
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    do_read_seq_status(running, staged_count, stalled_count, seen_edge);
+    if (running != 0 || staged_count != 0 || stalled_count != 0) begin
+      fail($sformatf("SEQ_STATUS after a core reset: running %0d staged %0d stalled %0d (a command replayed?)",
+                     running, staged_count, stalled_count));
+    end
+    do_reg_expect(A_STALLED, 32'd0);
+    do_reg_expect(A_IRQ_STATUS, 32'd0);
+    for (int s = 0; s < 8; s += 3) begin
+      do_reg_expect(A_ECC_COUNT + 12'(4 * s), 32'd0);
+      do_reg_expect(A_ECC_LOG + 12'(4 * s), 32'd0);
+    end
+  endtask
+
+  // A table write that a reset meets, reissued once the link is up
+  int pending_bucket;
+  int pending_dest;
+
+  task automatic reset_pending_write(input int bucket, input int dest);
+    pending_bucket = bucket;
+    pending_dest = dest;
+    cmd_in_flight = 0;
+    write_bucket(bucket, dest, 0, 0, 0, ANY);
+  endtask
+
+  // Core reset in mid-traffic and mid-migration, after a command history of
+  // the given parity. A long reset also meets a pending table write. An access
+  // is presented in the first cycle in which rst_n is high again.
+  task automatic core_reset_case(input int parity, input longint length, input bit first_is_command);
+    int resp;
+    logic [31:0] data;
+    longint issue;
+    longint response;
+    bit maybe;
+    int b;
+    longint release_edge;
+    longint assert_edge;
+    logic [31:0] refused_group;
+    $display("core reset of %0d cycles after a history of parity %0d, edge %0d", length, parity, edge_no);
+    refused_group = {2'd0, 2'd2, 1'b0, 11'd0, 5'd0, 11'd9};
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    start_sequencer();
+    pad_history((parity + 3 + (length >= 16 ? 1 : 0)) % 2, parity);
+    push_batch(parity * 5 + length, 3);
+    if (first_is_command && length < 16) begin
+      set_command_registers(2, refused_group, shadow_data1);
+    end
+    wait_cycles(10 + parity * 7);
+
+    if (length >= 16) begin
+      // Reset while a table write is pending
+      b = 3 + parity;
+      fork
+        reset_pending_write(b, (current_dest(b) + 9) % 64);
+        begin
+          wait (cmd_in_flight);
+          wait_cycles(3 + parity);
+          @(negedge clk);
+          core_short_reset = 0;
+          core_reset_assert();
+        end
+      join
+      $display("pending write ended at edge %0d, reset seen at %0d", edge_no, core_low_edge);
+      release_edge = core_low_edge - 1 + length;
+      if (release_edge % 2 == 0) begin
+        release_edge++;
+      end
+
+      // The link is down and core-bound accesses fail
+      wait_until(core_low_edge + 10);
+      reg_expect(A_LINK, 32'd0);
+      write_group(2, 9, 0, 2, SLVERR);
+      reg_read(A_SEQ_STATUS, SLVERR, data);
+      if (data !== 32'd0) begin
+        fail($sformatf("core register read during reset returned data %08h", data));
+      end
+      reg_write(A_IRQ_ENABLE, 32'h5, OKAY);
+      reg_expect(A_IRQ_ENABLE, 32'h5);
+      if (first_is_command) begin
+        set_command_registers(2, refused_group, shadow_data1);
+      end
+      if (edge_no > release_edge - 2) begin
+        fail("bench: the accesses during the reset overran it");
+      end
+      wait_until(release_edge - 2);
+      release_core_with_access = 1;
+    end else if (length == 1) begin
+      core_short_reset = 1;
+      pulse_core_with_access = 1;
+    end else begin
+      @(negedge clk);
+      if ((edge_no + length) % 2 == 0) begin
+        @(negedge clk);
+      end
+      core_short_reset = 1;
+      core_reset_assert();
+      assert_edge = edge_no;
+      wait_until(assert_edge + length - 2);
+      release_core_with_access = 1;
+    end
+
+    // The access in the first cycle after the reset
+    if (first_is_command) begin
+      write_group(2, 9, 0, 2, SLVERR);
+    end else begin
+      axi_read(A_ID, resp, data, issue, response);
+      if (resp != OKAY || data != {16'h4C41, 16'(BUCKETS)}) begin
+        fail($sformatf("ID read in the first cycle after the core reset: response %0d data %08h", resp, data));
+      end
+    end
+    if (release_core_with_access || pulse_core_with_access || rst_n !== 1'b1) begin
+      fail("bench: core reset not released by the access");
+      rst_n = 1'b1;
+    end
+    if (present_edge != core_high_edge) begin
+      fail($sformatf("bench: access presented at edge %0d, rst_n first high at %0d", present_edge, core_high_edge));
+    end
+    cmd_count = 0;
+    core_read_count = 0;
+    wait_link();
+    $display("core reset from edge %0d to %0d, link up again at edge %0d", core_low_edge, core_high_edge, edge_no);
+
+    // Registers survive, core state is cleared, no command replayed
+    check_axi_registers();
+    check_core_cleared();
+    if (irq !== 1'b0) begin
+      fail("irq high after a core reset");
+    end
+
+    // Restore the buckets that were staged, and reissue the pending write
+    for (int i = 0; i < 16; i++) begin
+      b = 48 + i;
+      if (order_on[b]) begin
+        write_bucket(b, stage_new[b], stage_new[b], 0);
+      end
+    end
+    if (length >= 16) begin
+      write_bucket(pending_bucket, pending_dest, 0, 0);
+    end
+    wait_cycles(100);
+  endtask
+
+  task automatic test_core_reset();
+    int reset_lengths [4];
+    reset_lengths = '{120, 2, 1, 3};
+    power_on_reset();
+    setup_base();
+    egr_hash_mode = 1;
+    traffic_all(100, 100);
+    wait_cycles(50);
+    for (int i = 0; i < 4; i++) begin
+      core_reset_case(i % 2 == 0 ? 1 : 0, reset_lengths[i], i != 1);
+    end
+    start_sequencer();
+    push_batch(11, 4);
+    wait_migrations(3000);
+    drain();
+  endtask
+
+  // AXI reset in mid-traffic and mid-migration
+  task automatic axi_reset_case(input int parity, input bit first_is_command);
+    int resp;
+    logic [31:0] data;
+    longint issue;
+    longint response;
+    bit maybe;
+    int b;
+    int running;
+    int staged_before;
+    int staged_after;
+    int stalled_count;
+    longint seen_edge;
+    $display("AXI reset after a history of parity %0d, edge %0d", parity, edge_no);
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h8, OKAY);
+    start_sequencer();
+    push_batch(3 + parity * 6, 4);
+    pad_history(parity, parity);
+    if (lag_model::irq_status[3] && irq !== 1'b1) begin
+      expect_irq(1'b1, IRQ_LAG, "DONE enabled");
+    end
+
+    // Reset while a table write is pending
+    b = 8 + parity;
+    fork
+      reset_pending_write(b, (current_dest(b) + 11) % 64);
+      begin
+        wait (cmd_in_flight);
+        wait_cycles(2 + parity);
+        axi_step();
+        axi_rst_n = 1'b0;
+        axi_abort = 1;
+        axi_idle();
+        link_up = 0;
+        seq_running = 0;
+      end
+    join
+    repeat (12) axi_step();
+
+    // Lookups go on: the monitor requires every result and copy
+    irq_enable_model = 4'd0;
+    irq_enable_edge = edge_no;
+    shadow_defaults();
+    cmd_count = 0;
+    core_read_count = 0;
+    release_axi_with_access = 1;
+    if (first_is_command) begin
+      write_group(2, 9, 0, 2, ANY);
+    end else begin
+      axi_read(A_AGE, resp, data, issue, response);
+      if (resp != OKAY || data != 32'h1000) begin
+        fail($sformatf("AGE_INTERVAL read in the first cycle after the AXI reset: response %0d data %08h",
+                       resp, data));
+      end
+    end
+    if (release_axi_with_access || present_edge_first != axi_high_edge) begin
+      fail($sformatf("bench: AXI reset not released by the access (presented at %0d, reset high at %0d)",
+                     present_edge_first, axi_high_edge));
+    end
+    wait_link();
+
+    // Defaults are back, the core state is not
+    check_axi_registers();
+    if (irq !== 1'b0) begin
+      expect_irq(1'b0, IRQ_LAG, "IRQ_ENABLE back to 0");
+    end
+    if (lag_model::irq_status[3]) begin
+      reg_read(A_IRQ_STATUS, OKAY, data);
+      if (!data[3]) begin
+        fail("IRQ_STATUS.DONE lost in an AXI reset");
+      end
+    end
+
+    // The sequencer has stopped
+    read_seq_status(running, staged_before, stalled_count, seen_edge);
+    wait_cycles(150);
+    read_seq_status(running, staged_after, stalled_count, seen_edge);
+    if (staged_after != staged_before) begin
+      fail($sformatf("sequencer kept working after an AXI reset: %0d then %0d staged", staged_before,
+                     staged_after));
+    end
+    $display("after the AXI reset %0d entries stay staged", staged_after);
+
+    // Restart it and reissue the pending write
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    start_sequencer();
+    write_bucket(pending_bucket, pending_dest, 0, 0);
+    wait_migrations(3000);
+    wait_cycles(50);
+  endtask
+
+  task automatic test_axi_reset();
+    power_on_reset();
+    setup_base();
+    egr_hash_mode = 1;
+    traffic_all(100, 100);
+    wait_cycles(50);
+    reg_write(A_AGE, 32'd12, OKAY);
+    start_sequencer();
+    push_batch(0, 2);
+    wait_migrations(3000);
+    wait_cycles(20);
+    reg_expect(A_IRQ_STATUS, 32'h8);
+    for (int i = 0; i < 2; i++) begin
+      axi_reset_case(1 - i, i == 1);
+    end
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // collide: table writes under lookups of the same entry in every cycle
+  // ------------------------------------------------------------------
+
+  task automatic gap();
+    wait_cycles(int'($urandom % 24));
+  endtask
+
+  task automatic test_collide();
+    power_on_reset();
+    bready_mode = 1;
+    write_bucket(300, 7, 0, 0);
+    write_bucket(301, 9, 0, 0);
+    write_bucket(302, 11, 0, 0);
+    write_bucket(303, 12, 0, 0);
+    write_group(20, 300, 0, 2);
+    for (int d = 3; d <= 6; d++) begin
+      write_member(d, member_value(d - 2, 10 * d, 1));
+    end
+    write_list(40, 64'h8);
+    write_list(41, 64'h18);
+
+    // Group table
+    $display("group table writes, edge %0d", edge_no);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, 20, 100);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      case (i % 4)
+        0: write_group(20, 301, 0, 2);
+        1: write_group(20, 300, 0, 2);
+        2: write_group(20, 302, 2, 1);
+        default: write_group(20, 300, 0, 2);
+      endcase
+      gap();
+    end
+
+    // Bucket table
+    $display("bucket table writes, edge %0d", edge_no);
+    for (int i = 0; i < 8; i++) begin
+      case (i % 4)
+        0: write_bucket(300, 20, 0, 0);
+        1: write_bucket(300, 33, 0, 0);
+        2: write_bucket(300, 50, 51, 3);
+        default: write_bucket(300, 7 + i, 0, 0);
+      endcase
+      gap();
+    end
+
+    // Group lists
+    $display("group list writes, edge %0d", edge_no);
+    for (int s = 0; s < 8; s++) begin
+      egress(s, 40, 100);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      case (i % 4)
+        0: write_list(40, 64'h30);
+        1: write_list(40, 64'h40);
+        2: write_list(40, 64'h78);
+        default: write_list(40, 64'h8);
+      endcase
+      gap();
+    end
+
+    // Member entries, with several copies per descriptor
+    $display("member writes, edge %0d", edge_no);
+    for (int s = 0; s < 8; s++) begin
+      egress(s, 41, 100);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      case (i % 4)
+        0: write_member(3, member_value(2, 50, 1));
+        1: write_member(4, member_value(0, 0, 0));
+        2: write_member(3, member_value(10, 1, 2));
+        default: write_member(4, member_value(5, 33, 3));
+      endcase
+      gap();
+    end
+
+    // Two writes back to back on one entry
+    for (int i = 0; i < 4; i++) begin
+      write_group(20, 301, 0, 2);
+      write_group(20, 300, 0, 2);
+      write_bucket(300, 40 + i, 0, 0);
+      write_bucket(300, 44 + i, 0, 0);
+    end
+    wait_cycles(30);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // ecc: injected errors, counters, logs, IRQ_STATUS and irq
+  // ------------------------------------------------------------------
+
+  task automatic do_check_ecc_registers();
+    for (int s = 0; s < 8; s++) begin
+      do_reg_expect(A_ECC_COUNT + 12'(4 * s), {16'(ecc_uncorrectable[s]), 16'(ecc_corrected[s])});
+      do_reg_expect(A_ECC_LOG + 12'(4 * s), {ecc_log_valid[s], ecc_log_uncorrectable[s], 19'd0,
+                                          11'(ecc_log_bucket[s])});
+    end
+    do_reg_expect(A_IRQ_STATUS, {28'd0, lag_model::irq_status});
+  endtask
+
+  task automatic test_ecc();
+    power_on_reset();
+    write_bucket(400, 21, 0, 0, 1);
+    write_bucket(401, 22, 0, 0, 2);
+    write_bucket(402, 23, 0, 0, 3);
+    write_bucket(403, 24, 0, 0, 0);
+    write_group(30, 400, 0, 2);
+    write_group(31, 401, 0, 2);
+    write_group(32, 402, 0, 2);
+    write_group(33, 403, 0, 2);
+    reg_write(A_IRQ_ENABLE, 32'h6, OKAY);
+    simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    check_ecc_registers();
+    if (irq !== 1'b0) begin
+      fail("irq high with no status");
+    end
+
+    // Single and double errors in separate slices
+    $display("single and double errors, edge %0d", edge_no);
+    lookups(0, 30, 5);
+    lookups(1, 31, 3);
+    lookups(2, 32, 2);
+    lookups(3, 30, 1);
+    lookups(3, 32, 1);
+    lookups(4, 33, 4);
+    wait_cycles(30);
+    check_ecc_registers();
+    expect_irq(1'b1, IRQ_LAG, "ECC events enabled");
+
+    // Clear the status bits one at a time
+    simple_command(OP_CLEAR_IRQ, 32'h2, OKAY);
+    reg_expect(A_IRQ_STATUS, 32'h4);
+    wait_cycles(IRQ_LAG);
+    if (irq !== 1'b1) begin
+      fail("irq fell while ECC_UNCORRECTABLE is set and enabled");
+    end
+    simple_command(OP_CLEAR_IRQ, 32'h4, OKAY);
+    expect_irq(1'b0, IRQ_LAG, "status cleared");
+
+    // A disabled status bit does not raise irq, and enabling it does
+    reg_write(A_IRQ_ENABLE, 32'h4, OKAY);
+    lookups(5, 30, 1);
+    wait_cycles(IRQ_LAG);
+    if (irq !== 1'b0) begin
+      fail("irq high for a disabled status bit");
+    end
+    reg_write(A_IRQ_ENABLE, 32'h2, OKAY);
+    expect_irq(1'b1, IRQ_LAG, "ECC_CORRECTED enabled after the event");
+    reg_write(A_IRQ_ENABLE, 32'h0, OKAY);
+    expect_irq(1'b0, IRQ_LAG, "enable cleared");
+    check_ecc_registers();
+
+    // Every slice in every cycle
+    $display("errors in every cycle, edge %0d", edge_no);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, (s % 2 == 0) ? 30 : 32, 100, edge_no + 2, edge_no + 102);
+    end
+    wait_cycles(140);
+    check_ecc_registers();
+
+    // Clearing the counters and rewriting a bucket
+    simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+    check_ecc_registers();
+    write_bucket(400, 21, 0, 0, 0);
+    lookups(6, 30, 10);
+    lookups(7, 31, 2);
+    wait_cycles(30);
+    check_ecc_registers();
+
+    // An AXI reset keeps the status, a core reset clears it
+    reg_write(A_IRQ_ENABLE, 32'h6, OKAY);
+    expect_irq(1'b1, IRQ_LAG, "ECC events before the resets");
+    axi_reset(4);
+    wait_link();
+    expect_irq(1'b0, IRQ_LAG, "AXI reset cleared IRQ_ENABLE");
+    check_ecc_registers();
+    reg_write(A_IRQ_ENABLE, 32'h6, OKAY);
+    expect_irq(1'b1, IRQ_LAG, "status kept over the AXI reset");
+    core_reset(10);
+    wait_link();
+    if (irq !== 1'b0) begin
+      fail("irq high after a core reset");
+    end
+    check_ecc_registers();
+    lookups(1, 32, 1);
+    wait_cycles(30);
+    check_ecc_registers();
+    expect_irq(1'b1, IRQ_LAG, "event after the core reset");
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // edges: range edges, modes and member counts
+  // ------------------------------------------------------------------
+
+  task automatic test_edges();
+    int resp;
+    longint issue;
+    longint response;
+    bit maybe;
+    power_on_reset();
+
+    // Buckets at the top of the range
+    for (int b = BUCKETS - 8; b < BUCKETS; b++) begin
+      write_bucket(b, b % 64, 0, 0);
+    end
+    write_bucket(0, 61, 0, 0);
+    write_bucket(BUCKETS, 1, 0, 0, 0, SLVERR);
+    write_bucket(2047, 1, 0, 0, 0, SLVERR);
+    write_bucket(BUCKETS - 1, 5, 0, 1, 0, SLVERR);
+    write_bucket(BUCKETS - 1, 5, 0, 2, 0, SLVERR);
+    push(BUCKETS, 1, 2, SLVERR);
+    push(2047, 1, 2, SLVERR);
+
+    write_group(10, BUCKETS - 1, 0, 2);
+    write_group(11, BUCKETS, 0, 2);
+    write_group(12, BUCKETS - 4, 8, 1);
+    write_group(13, 0, 0, 1);
+    write_group(14, BUCKETS - 8, 8, 0);
+    write_group(15, BUCKETS - 8, 8, 3);
+    write_group(16, 0, 1, 1);
+    write_group(17, BUCKETS - 8, 8, 1);
+    write_group(18, BUCKETS - 1, 2047, 1);
+    write_group(19, 2047, 0, 2);
+    write_group(63, BUCKETS - 2, 0, 2);
+
+    // Members with counts 0, 1, 10 and refused ones
+    for (int d = 0; d < 16; d++) begin
+      write_member(d, member_value(0, 0, 0));
+    end
+    write_member(11, member_value(1, 37, 0));
+    write_member(12, member_value(10, 50, 1));
+    write_member(62, member_value(10, 0, 6));
+    write_member(63, member_value(1, 9, 0));
+    write_member(12, member_value(11, 1, 1), SLVERR);
+    write_member(12, member_value(15, 1, 1), SLVERR);
+    write_member(63, member_value(11, 1, 1), SLVERR);
+    write_list(0, 64'h0000_0000_0000_1C01);
+    write_list(127, 64'h8000_0000_0000_0001);
+    write_list(128, 64'hC000_0000_0000_1000);
+    write_list(255, 64'h0000_0000_0000_FFFF);
+
+    // Commands that are always refused
+    command(0, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+    command(5, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+    command(6, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+    command(7, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+    command(14, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+    command(15, 0, shadow_data0, shadow_data1, 0, SLVERR, resp, issue, response, maybe);
+
+    // Lookups over every group of the range edges
+    $display("range-edge lookups, edge %0d", edge_no);
+    for (int i = 0; i < 128; i++) begin
+      ing_pick[i] = (i < 80) ? 10 + i % 10 : ((i < 104) ? 63 : 12);
+    end
+    egr_pick[0] = 0;
+    egr_pick[1] = 127;
+    egr_pick[2] = 128;
+    egr_pick[3] = 255;
+    for (int i = 4; i < 16; i++) begin
+      egr_pick[i] = (i % 2 == 0) ? 0 : 128;
+    end
+    egr_hash_mode = 1;
+    traffic_all(100, 100);
+    wait_cycles(400);
+
+    // Refused writes under traffic leave the tables unchanged
+    write_bucket(BUCKETS - 1, 44, 0, 2, 0, SLVERR);
+    write_member(12, member_value(12, 1, 1), SLVERR);
+    wait_cycles(100);
+
+    // A hashed group whose range ends exactly at BUCKETS
+    write_group(12, BUCKETS - 8, 8, 1);
+    wait_cycles(100);
+
+    // Keys chosen for known hashes: the all-zero key and byte i = i
+    traffic_off();
+    wait_cycles(20);
+    use_fixed_key = 1;
+    fixed_key = 128'd0;
+    lookups(0, 18, 2);
+    lookups(1, 12, 2);
+    fixed_key = 128'h0F0E_0D0C_0B0A_0908_0706_0504_0302_0100;
+    lookups(2, 18, 2);
+    lookups(3, 16, 2);
+    use_fixed_key = 0;
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // regs: AXI registers, addresses and the handshake
+  // ------------------------------------------------------------------
+
+  task automatic test_regs();
+    int resp;
+    int read_resp;
+    logic [31:0] data;
+    longint issue;
+    longint response;
+    logic [11:0] unlisted [12];
+    logic [11:0] read_only [8];
+    power_on_reset();
+
+    // Defaults
+    reg_expect(A_ID, {16'h4C41, 16'(BUCKETS)});
+    reg_expect(A_LINK, 32'd1);
+    check_axi_registers();
+    reg_expect(A_SEQ_STATUS, 32'd0);
+    reg_expect(A_STALLED, 32'd0);
+    reg_expect(A_IRQ_STATUS, 32'd0);
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(A_ECC_COUNT + 12'(4 * s), 32'd0);
+      reg_expect(A_ECC_LOG + 12'(4 * s), 32'd0);
+    end
+
+    // Read-write registers keep only their fields
+    reg_write(A_AGE, 32'hFFFF_FFFF, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'hFFFF_FFFF, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFF0, OKAY);
+    reg_write(A_CMD_ADDR, 32'hFFFF_FFFF, OKAY);
+    reg_write(A_CMD_DATA0, 32'hDEAD_BEEF, OKAY);
+    reg_write(A_CMD_DATA1, 32'h0123_4567, OKAY);
+    check_axi_registers();
+    reg_write(A_AGE, 32'h00AB_CDEF, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'h5A, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h5, OKAY);
+    reg_write(A_CMD_ADDR, 32'h3C5, OKAY);
+    check_axi_registers();
+
+    // Read-only and unlisted addresses
+    read_only = '{A_ID, A_LINK, A_SEQ_STATUS, A_STALLED, A_IRQ_STATUS, A_ECC_COUNT, A_ECC_LOG + 12'h1C,
+                  A_ECC_COUNT + 12'h1C};
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF, SLVERR);
+    end
+    reg_expect(A_ID, {16'h4C41, 16'(BUCKETS)});
+    reg_expect(A_LINK, 32'd1);
+    reg_expect(A_SEQ_STATUS, 32'd0);
+    unlisted = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h10C, 12'h110, 12'h17C, 12'h1A0,
+                 12'h1BC, 12'h1E0, 12'hFFC};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'h1, SLVERR);
+      reg_read(unlisted[i], SLVERR, data);
+    end
+    check_axi_registers();
+
+    // A write and a read in the same cycle: the write goes first
+    for (int i = 0; i < 4; i++) begin
+      data = 32'h10 + 32'(i);
+      axi_write_read(A_AGE, data, A_AGE, resp, read_resp, data);
+      shadow_age = 32'h10 + 32'(i);
+      if (resp != OKAY || read_resp != OKAY || data != shadow_age) begin
+        fail($sformatf("write and read of AGE_INTERVAL in one cycle: responses %0d %0d, read %08h, wrote %08h",
+                       resp, read_resp, data, shadow_age));
+      end
+    end
+    axi_write_read(A_CMD_DATA1, 32'hCAFE_0001, A_CMD_DATA1, resp, read_resp, data);
+    shadow_data1 = 32'hCAFE_0001;
+    if (data != 32'hCAFE_0001) begin
+      fail($sformatf("CMD_DATA1 read with its write in one cycle returned %08h", data));
+    end
+    axi_write_read(A_CMD, {28'd0, 4'(OP_CLEAR_IRQ)}, A_SEQ_STATUS, resp, read_resp, data);
+    if (resp != OKAY || read_resp != OKAY) begin
+      fail($sformatf("command and core read in one cycle: responses %0d %0d", resp, read_resp));
+    end
+
+    // Address and data apart, responses held back
+    stagger_mode = 1;
+    bready_mode = 1;
+    for (int i = 0; i < 12; i++) begin
+      reg_write(A_CMD_DATA0, $urandom, OKAY);
+      reg_write(A_MAX_ROUNDS, 32'(i), OKAY);
+      simple_command(OP_CLEAR_ECC, shadow_data0, OKAY);
+    end
+    check_axi_registers();
+    stagger_mode = 0;
+
+    // Lookups and a table write around the register traffic
+    write_bucket(5, 17, 0, 0);
+    write_group(1, 5, 0, 2);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, 1, 50);
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(A_IRQ_ENABLE, shadow_irq_enable);
+      write_bucket(5, 20 + i, 0, 0);
+    end
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // migrate: retries, MAX_ROUNDS, RESUME, CANCEL, refusals, 64 entries
+  // ------------------------------------------------------------------
+
+  task automatic do_expect_seq(input int staged_count, input int stalled_count);
+    int running;
+    int staged_seen;
+    int stalled_seen;
+    longint seen_edge;
+    do_read_seq_status(running, staged_seen, stalled_seen, seen_edge);
+    if (staged_seen != staged_count || stalled_seen != stalled_count) begin
+      fail($sformatf("SEQ_STATUS: %0d staged %0d stalled, expected %0d and %0d", staged_seen, stalled_seen,
+                     staged_count, stalled_count));
+    end
+  endtask
+
+  task automatic test_migrate();
+    int a;
+    int b;
+    power_on_reset();
+    for (int i = 0; i < 4; i++) begin
+      write_bucket(500 + i, 10 + i, 0, 0);
+      write_group(40 + i, 500 + i, 0, 2);
+    end
+    write_bucket(510, 3, 0, 0);
+    write_group(44, 600, 64, 1);
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+
+    // An entry that was never armed is cancelled without a write
+    $display("push and cancel before START, edge %0d", edge_no);
+    push(510, 3, 4);
+    expect_seq(1, 0);
+    reg_expect(A_SEQ_STATUS, 32'h0000_0100);
+    cancel(510, OKAY);
+    expect_seq(0, 0);
+    cancel(510, SLVERR);
+    resume(510, SLVERR);
+
+    // A bucket kept busy by traffic is retried, not committed
+    $display("busy bucket retried, edge %0d", edge_no);
+    ingress(2, 40, 100);
+    wait_cycles(10);
+    a = current_dest(500);
+    push(500, a, 30);
+    write_bucket(500, 1, 0, 0, 0, SLVERR);
+    push(500, a, 31, SLVERR);
+    start_sequencer();
+    wait_cycles(300);
+    expect_seq(1, 0);
+    reg_expect(A_SEQ_STATUS, 32'h0000_0101);
+    cancel(500, SLVERR);
+    write_bucket(500, 2, 0, 0, 0, SLVERR);
+    for (int s = 0; s < 8; s++) begin
+      if (order_seen_new[s][500]) begin
+        fail($sformatf("busy bucket 500 committed in slice %0d", s));
+      end
+    end
+    ing_enable[2] = 0;
+    wait_migrations(2000);
+    for (int s = 0; s < 8; s++) begin
+      lookups(s, 40, 2);
+    end
+
+    // MAX_ROUNDS stalls a busy entry, RESUME and CANCEL
+    $display("stall, resume and cancel, edge %0d", edge_no);
+    reg_write(A_IRQ_ENABLE, 32'h1, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd2, OKAY);
+    start_sequencer();
+    ingress(1, 41, 100);
+    wait_cycles(10);
+    b = current_dest(501);
+    push(501, b, 40);
+    expect_irq(1'b1, 1500, "STALL");
+    expect_seq(1, 1);
+    reg_expect(A_STALLED, 32'h8000_0000 | 32'd501);
+    reg_expect(A_IRQ_STATUS, 32'h1);
+    write_bucket(501, 3, 0, 0, 0, SLVERR);
+    push(501, b, 41, SLVERR);
+    resume(502, SLVERR);
+    resume(501, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'h1, OKAY);
+    expect_irq(1'b0, IRQ_LAG, "STALL cleared");
+    expect_irq(1'b1, 1500, "STALL after RESUME");
+    expect_seq(1, 1);
+    cancel(501, OKAY);
+    expect_seq(0, 0);
+    reg_expect(A_STALLED, 32'd0);
+    resume(501, SLVERR);
+    cancel(501, SLVERR);
+    wait_cycles(20);
+    ing_enable[1] = 0;
+    simple_command(OP_CLEAR_IRQ, 32'h1, OKAY);
+
+    // Sixty-four entries, the most the staging file holds
+    $display("sixty-four staged entries, edge %0d", edge_no);
+    drain();
+    axi_reset(4);
+    wait_link();
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    for (int i = 0; i < 64; i++) begin
+      push(600 + i, 10, 20);
+    end
+    push(664, 10, 20, SLVERR);
+    push(600, 10, 20, SLVERR);
+    write_bucket(601, 20, 0, 0, 0, SLVERR);
+    expect_seq(64, 0);
+    reg_write(A_IRQ_ENABLE, 32'h8, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    start_sequencer();
+    wait_migrations(8000);
+    expect_irq(1'b1, IRQ_LAG, "DONE");
+    reg_expect(A_IRQ_STATUS, 32'h8);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, 44, 100);
+    end
+    wait_cycles(200);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // erratum: a COMMIT that meets a lookup of the same bucket
+  // ------------------------------------------------------------------
+
+  localparam int TRIAL_BUCKET = 700;
+  localparam int TRIAL_GROUP = 50;
+  localparam int TRIAL_SLICE = 5;
+
+  // One migration of the trial bucket with a stream of lookups in one slice
+  // starting offset edges after the START write is presented. Returns 1 for a
+  // stall with no commit, 2 for a partial commit, 3 for a commit after old
+  // results of the stream, 4 for a commit before the stream.
+  task automatic trial(input int offset, input int rounds, input longint wait_for, output int zone,
+                       output int old_count);
+    int a;
+    int b;
+    int running;
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    int others_new;
+    int others_old;
+    bit got_new;
+    logic [31:0] data;
+
+    axi_reset(3);
+    wait_link();
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'(rounds), OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h9, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    a = current_dest(TRIAL_BUCKET);
+    b = (a == 13) ? 14 : 13;
+    push(TRIAL_BUCKET, a, b);
+    clear_seen();
+    record_results = 1;
+    ing_fixed[TRIAL_SLICE] = TRIAL_GROUP;
+    ing_percent[TRIAL_SLICE] = 100;
+    ing_until[TRIAL_SLICE] = NEVER;
+    ing_from[TRIAL_SLICE] = NEVER;
+    ing_enable[TRIAL_SLICE] = 1;
+    stream_hook_slice = TRIAL_SLICE;
+    stream_hook_offset = offset;
+    start_sequencer();
+    wait_until(stream_hook_edge + wait_for + 40);
+    ing_enable[TRIAL_SLICE] = 0;
+    wait_cycles(20);
+
+    // The stream in the trial slice
+    got_new = 0;
+    old_count = 0;
+    for (int i = 0; i < seen_count[TRIAL_SLICE]; i++) begin
+      if (int'(seen_dest[TRIAL_SLICE][i]) == b) begin
+        got_new = 1;
+        break;
+      end
+      old_count++;
+    end
+
+    // One lookup in each other slice shows the commit mask
+    traffic_off();
+    wait_cycles(20);
+    clear_seen();
+    for (int s = 0; s < 8; s++) begin
+      if (s != TRIAL_SLICE) begin
+        ingress(s, TRIAL_GROUP, 100, edge_no + 2, edge_no + 3);
+      end
+    end
+    wait_cycles(20);
+    traffic_off();
+    others_new = 0;
+    others_old = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (s != TRIAL_SLICE && seen_count[s] == 1) begin
+        if (int'(seen_dest[s][0]) == b) begin
+          others_new++;
+        end else begin
+          others_old++;
+        end
+      end
+    end
+    record_results = 0;
+    if (others_new + others_old != 7) begin
+      fail($sformatf("trial %0d: %0d probe results", offset, others_new + others_old));
+    end
+    read_seq_status(running, staged_count, stalled_count, seen_edge);
+
+    if (got_new) begin
+      zone = (old_count == 0) ? 4 : 3;
+      if (others_new != 7 || staged_count != 0) begin
+        fail($sformatf("trial %0d: stream committed but %0d slices new, %0d staged", offset, others_new,
+                       staged_count));
+      end
+      entries_freed(seen_edge);
+      reg_read(A_IRQ_STATUS, OKAY, data);
+      if (data[3:0] != 4'h8) begin
+        fail($sformatf("trial %0d: IRQ_STATUS %08h after the entry was freed", offset, data));
+      end
+    end else begin
+      zone = (others_new == 0) ? 1 : 2;
+      if (others_new != 0 && others_new != 7) begin
+        fail($sformatf("trial %0d: slices disagree on one COMMIT (%0d new)", offset, others_new));
+      end
+      if (staged_count != 1 || stalled_count != 1) begin
+        fail($sformatf("trial %0d: MAX_ROUNDS %0d did not stall after one round: %0d staged %0d stalled",
+                       offset, rounds, staged_count, stalled_count));
+      end
+      reg_expect(A_STALLED, 32'h8000_0000 | 32'(TRIAL_BUCKET));
+      reg_read(A_IRQ_STATUS, OKAY, data);
+      if (data[3:0] != 4'h1) begin
+        fail($sformatf("trial %0d: IRQ_STATUS %08h after a stall", offset, data));
+      end
+      expect_irq(1'b1, IRQ_LAG, "STALL");
+      if (zone == 1) begin
+        cancel(TRIAL_BUCKET, OKAY);
+      end else begin
+        cancel(TRIAL_BUCKET, SLVERR);
+
+        // Slices that committed hold the bucket stable under traffic, so they
+        // neither hold the entry back nor return to the old destination
+        for (int s = 0; s < 8; s++) begin
+          if (s != TRIAL_SLICE) begin
+            ingress(s, TRIAL_GROUP, 100);
+          end
+        end
+        reg_write(A_MAX_ROUNDS, 32'd8, OKAY);
+        start_sequencer();
+        resume(TRIAL_BUCKET, OKAY);
+        wait_migrations(2000);
+        traffic_off();
+        lookups(TRIAL_SLICE, TRIAL_GROUP, 2);
+      end
+    end
+    $display("trial offset %0d: zone %0d, %0d old results in the stream, %0d other slices committed", offset,
+             zone, old_count, others_new);
+  endtask
+
+  task automatic test_erratum();
+    int low;
+    int high;
+    int offset;
+    int step;
+    int zone;
+    int old_count;
+    int zone_at [512];
+    int old_at [512];
+    power_on_reset();
+    write_bucket(TRIAL_BUCKET, 13, 0, 0);
+    write_group(TRIAL_GROUP, TRIAL_BUCKET, 0, 2);
+    for (int b = 701; b < 709; b++) begin
+      write_bucket(b, b % 64, 0, 0);
+    end
+    write_group(51, 701, 8, 1);
+    for (int s = 0; s < 8; s++) begin
+      if (s != TRIAL_SLICE) begin
+        ingress(s, 51, 50);
+      end
+    end
+    for (int i = 0; i < 512; i++) begin
+      zone_at[i] = 0;
+      old_at[i] = 0;
+    end
+
+    // A late stream sees the commit, an early one keeps the bucket busy.
+    // Then halve the interval to the first offset at which the COMMIT writes.
+    high = 160;
+    low = 0;
+    step = 0;
+    forever begin
+      if (step == 0) begin
+        offset = high;
+      end else if (step == 1) begin
+        offset = low;
+      end else if (high - low > 1) begin
+        offset = (low + high) / 2;
+      end else begin
+        break;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (s != TRIAL_SLICE) begin
+          ingress(s, 51, 50);
+        end
+      end
+      trial(offset, (step == 0) ? 1 : offset % 2, high, zone, old_count);
+      zone_at[offset] = zone;
+      old_at[offset] = old_count;
+      if (step == 0 && zone != 4) begin
+        fail($sformatf("no commit within %0d cycles of START", high));
+        return;
+      end
+      if (step == 1 && zone != 1) begin
+        fail($sformatf("a stream from the START write did not keep the bucket busy (zone %0d)", zone));
+        return;
+      end
+      if (step >= 2) begin
+        if (zone <= 2) begin
+          low = offset;
+        end else begin
+          high = offset;
+        end
+      end
+      step++;
+    end
+
+    // The lookup one edge earlier sets the bit at the COMMIT's check edge
+    $display("COMMIT window: stream offsets %0d (busy) and %0d (committed)", low, high);
+    if (zone_at[low] != 2) begin
+      fail($sformatf("offset %0d: expected a partial commit (the trial slice suppressed), zone %0d", low,
+                     zone_at[low]));
+    end
+    if (zone_at[high] != 3 || old_at[high] != 3) begin
+      fail($sformatf("offset %0d: expected the revision A erratum, three old results and then the new one (zone %0d, %0d old)",
+                     high, zone_at[high], old_at[high]));
+    end else begin
+      $display("revision A erratum shown: old destination for lookups at COMMIT edge -6, -5, -4, new from -3");
+    end
+    if (erratum_seen == 0) begin
+      fail("the packet-order checker saw no erratum window");
+    end
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Dispatch
+  // ------------------------------------------------------------------
+
+  // Each test runs in its own process
+  int test_id = 0;
+
+  task automatic run_test(input string name);
+    pending_bucket = 0;
+    pending_dest = 0;
+    case (name)
+      "workload": test_id = 1;
+      "core_reset": test_id = 2;
+      "axi_reset": test_id = 3;
+      "collide": test_id = 4;
+      "ecc": test_id = 5;
+      "edges": test_id = 6;
+      "regs": test_id = 7;
+      "migrate": test_id = 8;
+      "erratum": test_id = 9;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        test_id = -1;
+      end
+    endcase
+    wait (test_done);
+  endtask
+
+  initial begin
+    wait (test_id == 1);
+    test_workload();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 2);
+    test_core_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 3);
+    test_axi_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 4);
+    test_collide();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 5);
+    test_ecc();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 6);
+    test_edges();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 7);
+    test_regs();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 8);
+    test_migrate();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 9);
+    test_erratum();
+    test_done = 1;
+  end
