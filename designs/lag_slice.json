@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lag_slice_func.sdc",
-      "constraints/lag_slice_shift.sdc"
+      "constraints/lag_slice_func.sdc"
     ]
   },
   "goal": {

@@ -88,8 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lag_top_func.sdc",
-      "constraints/lag_top_shift.sdc"
+      "constraints/lag_top_func.sdc"
     ]
   },
   "goal": {

@@ -371,8 +371,8 @@ member entry of destination d gives ``cpy_port``.
 order. The first copy appears no earlier than six cycles after acceptance.
 
 An empty bitmap produces no copy. The descriptor is dropped and nothing is
-reported at the ports. You must not leave a group list empty while traffic uses
-it.
+reported at the ports, so a group list that is empty drops its traffic
+silently.
 
 The expander delivers one copy per cycle whenever copies are owed, including
 single-copy descriptors back to back. With a descriptor offered in every cycle,
@@ -696,9 +696,12 @@ nor free.
    When all eight have committed, the entry is freed. Otherwise it broadcasts
    CLEAR and the entry's round count is incremented. An entry whose round count
    reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
-4. When no entry is left but stalled ones, and at least one entry was freed
-   since the last START, IRQ_STATUS.DONE is set. The sequencer keeps running
-   and takes new entries in its next round.
+4. At the end of each round, if no entry is left but stalled ones and at
+   least one entry was freed since the last START, IRQ_STATUS.DONE is set.
+   This is within 100 ``clk`` cycles after the last entry is freed. The
+   sequencer keeps running and takes new entries in its next round. A stop
+   before the end of that round loses the DONE event, because the next START
+   clears the record of freed entries.
 
 The rounds follow these rules, which the message and pipeline models of the
 migration protocol check (see the protocol models document):

@@ -32,3 +32,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# The slice's budgets are the top's plus 150 ps for the top's port buffer,
+# its M7 route to the slice pin and the clock offset between the levels
+[[timing.port]]
+name = ["ing_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["egr_*", "cpy_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.70]
+
+# Broadcast and reset come from top registers, replies go to top registers
+[[timing.port]]
+name = ["bc_*", "rst"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rp_*"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.15]
+output_ns = [0.0, 3.15]

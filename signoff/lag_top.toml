@@ -18,8 +18,11 @@ sdc = ["constraints/lag_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/lag_top_shift.sdc"]
 
+# Early abstract of the placed slice until its routed views exist
 [[macro]]
 name = "lag_slice"
+lef = "build/lag_top/abstract/lag_slice.lef"
+lib = { slow = "build/lag_top/abstract/lag_slice_SS.lib", typical = "build/lag_top/abstract/lag_slice_TT.lib", fast = "build/lag_top/abstract/lag_slice_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

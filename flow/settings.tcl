@@ -1,0 +1,101 @@
+# Flow settings
+
+# Platform
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set site_width 0.054
+
+# List the flavours with the flops' and clock buffers' flavour first
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set macro_names {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+  lappend macro_lefs $lef_dir/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Return the cell libraries of one process corner (SS, TT or FF)
+proc cell_libs {process {flavours {}}} {
+  global lib_dir vt_flavours vt_names
+  if {$flavours eq {}} {
+    set flavours $vt_flavours
+  }
+  set libs {}
+  foreach vt $flavours {
+    set name [dict get $vt_names $vt]
+    foreach group {AO OA SIMPLE} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${name}_${process}_nldm_211120.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${name}_${process}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${name}_${process}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# Corners for timing and repair
+set corners {slow SS fast FF}
+
+# Cells the tools must not pick. The small xp and x1p cells crowd pin access,
+# and DFFHQx4 has no scan twin, so every flop maps to DFFHQN.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL* SDF* ICG*
+}
+
+# Threads for OpenROAD. Yosys runs ABC in one process.
+set openroad_threads 8
+
+# Synthesis. Mapping without SLVT met the clock with margin at placement, so
+# SLVT is left to timing repair, which must keep it under 32% of the cells.
+set synth_flavours {L R}
+set clock_period_ps 1000
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+
+# Scan
+set scan_chains 4
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.45
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.0
+set min_channel 16.0
+set pin_layer M5
+set pin_size {0.024 0.096}
+
+# Power grid. Straps at 5.4 um left an estimated 1.5% drop in the M1 and M2
+# rails between them, and 2.7 um brings it under the slice's 0.6% share.
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.7
+set strap_offset 1.35
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# Placement
+set place_density 0.60

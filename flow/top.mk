@@ -1,0 +1,68 @@
+# Top level flow
+
+TOP_NAME := lag_top
+TOP_DIR ?= build/lag_top
+TOP_DESIGN := designs/lag_top.json
+TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
+TOP_SDC := constraints/lag_top_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/lag_top.sdc
+TOP_SETTINGS := flow/settings.tcl flow/openroad.tcl flow/top/settings.tcl
+
+# The slice's abstract comes from its placed database by default. Point
+# TOP_SLICE_ODB at its power grid database to start the top earlier.
+TOP_SLICE_ODB ?= build/lag_slice/4_place.odb
+TOP_ABSTRACT_DIR := $(TOP_DIR)/abstract
+TOP_ABSTRACT := $(TOP_ABSTRACT_DIR)/lag_slice.lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT_DIR)/lag_slice_$(corner).lib)
+
+TOP_ENV = TOP=$(TOP_NAME) OUT_DIR=$(TOP_DIR) SDC=$(TOP_SDC) SLICE_ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) SLICE_ODB=$(TOP_SLICE_ODB)
+TOP_OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: top-synth top-abstract top-floorplan top-place top-clean
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-abstract: $(TOP_ABSTRACT)
+top-floorplan: $(TOP_DIR)/5_pdn.odb
+top-place: $(TOP_DIR)/6_place.odb $(TOP_DIR)/6_place.png
+
+# Run one step with its log, and show the log's end if it fails
+define top_step
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "top: $(1) started"
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(TOP_DIR)/logs/$(1).log; echo "top: $(1) FAILED, see $(TOP_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "top: $(1) finished in $$(( $$(date +%s) - start )) s"
+endef
+
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) rtl/lag_config.vh flow/top/synth.tcl flow/settings.tcl flow/top/settings.tcl
+	@test -n "$(TOP_RTL)" || { echo "top: no RTL files, $(TOP_DESIGN) is missing"; exit 1; }
+	$(call top_step,synth,TOP_RTL_FILES="$(TOP_RTL)" yosys -c flow/top/synth.tcl)
+
+# Slice abstract, each timing view in a session of its own
+$(TOP_ABSTRACT_DIR)/lag_slice.lef: $(TOP_SLICE_ODB) flow/abstract_lef.tcl $(TOP_SETTINGS)
+	$(call top_step,abstract_lef,$(TOP_OPENROAD) flow/abstract_lef.tcl)
+
+$(TOP_ABSTRACT_DIR)/lag_slice_%.lib: $(TOP_SLICE_ODB) flow/abstract_lib.tcl $(TOP_SETTINGS)
+	$(call top_step,abstract_$*,ABSTRACT_CORNER=$* $(TOP_OPENROAD) flow/abstract_lib.tcl)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(TOP_ABSTRACT) flow/top/floorplan.tcl $(TOP_SETTINGS)
+	$(call top_step,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
+
+$(TOP_DIR)/3_macro.odb: $(TOP_DIR)/2_floorplan.odb flow/top/macro_place.tcl $(TOP_SETTINGS)
+	$(call top_step,macro_place,$(TOP_OPENROAD) flow/top/macro_place.tcl)
+
+$(TOP_DIR)/4_pins.odb: $(TOP_DIR)/3_macro.odb flow/top/pin_place.tcl $(TOP_SETTINGS)
+	$(call top_step,pin_place,$(TOP_OPENROAD) flow/top/pin_place.tcl)
+
+$(TOP_DIR)/5_pdn.odb: $(TOP_DIR)/4_pins.odb flow/top/pdn.tcl $(TOP_SETTINGS)
+	$(call top_step,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
+
+$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_pdn.odb flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
+	$(call top_step,place,$(TOP_OPENROAD) flow/top/place.tcl)
+	@cat $(TOP_DIR)/reports/place_summary.rpt
+
+$(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb flow/top/image.tcl $(TOP_SETTINGS)
+	$(call top_step,image,QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/image.tcl)
+
+top-clean:
+	rm -rf $(TOP_DIR)/1_synth.v $(TOP_DIR)/*.odb $(TOP_DIR)/*.png $(TOP_ABSTRACT_DIR) $(TOP_DIR)/reports $(TOP_DIR)/logs

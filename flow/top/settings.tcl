@@ -1,0 +1,94 @@
+# Top level settings
+
+source [file join [file dirname [info script]] .. settings.tcl]
+
+set top_design lag_top
+set slice_design lag_slice
+set build_dir $::env(OUT_DIR)
+set abstract_dir $::env(SLICE_ABSTRACT_DIR)
+set openroad_threads 4
+
+# Synthesis
+# Map the top logic without SLVT, which timing repair may still use
+set top_dont_use [concat $dont_use {*_ASAP7_75t_SL}]
+
+# Floorplan
+# Slices stand in two rows of four in one orientation. Slice n sits in
+# column n mod 4, and slices 0 to 3 form the north row.
+set slice_columns 4
+set slice_rows 2
+set slice_orientation R0
+set vertical_channel 5.4
+set row_channel 10.8
+set north_strip 21.6
+set south_strip 5.4
+set core_margin 1.08
+
+# Keep rows this far from a slice, so that its pins stay clear of cells
+set slice_row_halo 0.54
+
+# Drop rows too short for a tap of their own
+set min_row_length 14.0
+
+# Pins
+set edge_layers_vertical {M5 M7}
+set edge_layers_horizontal {M4 M6}
+set pin_min_distance 0.096
+
+# Power grid
+set rail_width 0.018
+set strip_strap_width 0.12
+set strip_strap_spacing 0.072
+set strip_strap_pitch 5.4
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 10.8
+
+# Placement
+set top_place_density 0.55
+
+# Clock buffer sites reserved in the strips and the row channel
+set clock_site_width 4.32
+set clock_site_height 1.62
+
+set top_min_routing_layer M2
+set top_max_routing_layer M7
+
+# Read the slice abstract: its layout view and one timing view a corner
+proc read_slice_views {} {
+  global abstract_dir slice_design corners
+  read_lef $abstract_dir/$slice_design.lef
+  dict for {corner process} $corners {
+    read_liberty -corner $corner $abstract_dir/${slice_design}_$process.lib
+  }
+}
+
+# Measure the gaps between neighbouring slices: {vertical {widths} row {widths}}
+proc slice_channels {} {
+  global slice_design
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_design} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$box $edge] }]
+  }
+  set vertical {}
+  set row {}
+  foreach a $boxes {
+    lassign $a left bottom right top
+    set east {}
+    set south {}
+    foreach b $boxes {
+      lassign $b other_left other_bottom other_right other_top
+      if {$other_bottom < $top && $bottom < $other_top && $other_left >= $right} {
+        lappend east [expr {$other_left - $right}]
+      }
+      if {$other_left < $right && $left < $other_right && $other_top <= $bottom} {
+        lappend south [expr {$bottom - $other_top}]
+      }
+    }
+    if {[llength $east]} { lappend vertical [tcl::mathfunc::min {*}$east] }
+    if {[llength $south]} { lappend row [tcl::mathfunc::min {*}$south] }
+  }
+  return [list vertical $vertical row $row]
+}

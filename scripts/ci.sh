@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+rm -f "$out"/*.result
+
+# Run one step with its log and record its result
+step() {
+  local name=$1
+  shift
+  echo "ci: $name started"
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo pass >"$out/$name.result"
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    echo fail >"$out/$name.result"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
+# Function checks of both levels, beside the flow
+function_checks() {
+  step top_function signoff run signoff/lag_top.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/top_function"
+  step slice_function signoff run signoff/lag_slice.toml -j 4 --only lock,design,bench,mutants --out "$out/slice_function"
+}
+
+# Slice flow through global placement, then the top on its abstract
+flow_checks() {
+  step slice_place make slice-place
+  step slice_early signoff run signoff/lag_slice.toml --early build/lag_slice/4_place.odb --out "$out/slice_early"
+  step slice_floorplan_check make check-floorplan
+  step top_synth make top-synth top-abstract
+  step top_early signoff run signoff/lag_top.toml --early build/lag_top/1_synth.v --out "$out/top_early"
+}
+
+function_checks &
+flow_checks &
+wait
+
+passed=$(grep -l pass "$out"/*.result | wc -l)
+failed=$(grep -l fail "$out"/*.result | wc -l)
+echo "ci: failed steps: $(grep -l fail "$out"/*.result | xargs -r -n1 basename | sed 's/.result//' | tr '\n' ' ')"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
