@@ -1,6 +1,6 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan
+.PHONY: all ci check-floorplan images
 
 all: slice-place top-place
 
@@ -15,3 +15,9 @@ check-floorplan: build/lag_slice/4_place.odb
 # Continuous integration
 ci:
 	bash scripts/ci.sh
+
+# Copy the layout pictures that the README and the runs show
+images: $(SLICE_DIR)/lag_slice_place.png $(TOP_DIR)/6_place.png
+	mkdir -p doc/images
+	cp $(SLICE_DIR)/lag_slice_place.png doc/images/lag_slice_place.png
+	cp $(TOP_DIR)/6_place.png doc/images/lag_top_place.png

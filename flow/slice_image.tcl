@@ -15,5 +15,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -area $area -width 400 $::env(OUT_DIR)/lag_slice_place.png
+save_image -area $area -width 340 $::env(OUT_DIR)/lag_slice_place.png
 puts "image: $::env(OUT_DIR)/lag_slice_place.png"

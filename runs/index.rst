@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something. The record of each run gives the
+tool's own lines, the diagnosis and what followed. Slack is in ps at the slow
+corner for setup and at the fast corner for hold, with 5% OCV and 30 ps of
+setup uncertainty. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `R01 <R01-slice-sizing.rst>`_
+     - slice at 768, 1,024 and 1,536 buckets
+     - global placement
+     - +46.5, +51.9, +43.7
+     - 0
+     - not repaired
+     - 0
+     - not run
+     - 2,886, 3,140, 3,565
+   * - `R02 <R02-slice-place.rst>`_
+     - slice
+     - global placement
+     - +51.9
+     - 0
+     - -11.0 (ideal clocks)
+     - 0
+     - not run
+     - 3,140
+   * - `R03 <R03-top-place.rst>`_
+     - top on the slice abstract
+     - global placement
+     - +0.1
+     - 0
+     - 0.0 (ideal clocks)
+     - not run
+     - not run
+     - 2,060 (synthesis)
+   * - `R04 <R04-floorplan-check.rst>`_
+     - slice
+     - floorplan check on planted faults
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `R05 <R05-protocol-models.rst>`_
+     - models
+     - Murphi, ten runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `R06 <R06-bench-mutants.rst>`_
+     - both levels
+     - testbench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1,0 +1,80 @@
+# Destination-resolution block
+
+This repository holds the destination-resolution block of a VOQ chassis packet
+processor, in ASAP7 at 1.0 GHz. Eight lookup slices (`lag_slice`, hardened once
+and placed eight times as `u_slice0` to `u_slice7`) each resolve one ingress
+descriptor per cycle into a fabric destination and a CRC-32 hash, and expand
+egress descriptors into one copy per cycle. The top (`lag_top`) holds the
+AXI4-Lite registers, the staging file of bucket changes, the migration
+sequencer and the broadcast that writes all eight table copies. Each slice
+holds nine fakeregfile macros, so the block has 72.
+
+![Top placed on the early slice abstract](doc/images/lag_top_place.png)
+
+The top after global placement on the early abstract of the placed slice (run
+R03). The top logic sits in the north strip, and the slices stand in two rows
+of four.
+
+## Status
+
+The figures below come from commit `2f881bb` and the runs named in the table.
+Revision A is taken through global placement at both levels. Nothing is
+routed, so the block is **not signed off**. The clock trees, routing, GDS, the
+sign-off runs after placement, the hand-off views and revision B are open.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Slice cells | about 22,000 | 21,453 synthesized, 21,931 placed | R01, R02 |
+| Buckets per slice | 768 to 1,536 | 1,024 | R01 |
+| Top cells | about 14,000 | 13,949 synthesized | R03 |
+| Macros | 9 a slice, 72 in all | 9 a slice | R02 |
+| Slice starting utilization | 52% | 51.9% | R02 |
+| Slice aspect | at most 1.5:1 | 1.44 (86.02 x 123.66 um outline) | R02 |
+| Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -50 ps | +51.9 ps, TNS 0 | R02 |
+| Top setup at placement, functional mode | met | +0.1 ps, TNS 0 | R03 |
+| Channels between slices | at most 12 um, plain | 5.4 um vertical, 10.8 um row | R03 |
+| Slice routing layers | M1 to M5 | M5 in the flow settings, pins on M5 | R04 |
+| SLVT share | at most 32% | 0% in the slice, 2.1% at the top | R02, R03 |
+| Ingress latency | at most 10 cycles | 8 cycles | testbench, all runs |
+| Lookup rate per slice | at least 0.99 | 1.0 | testbench, `+test=workload` |
+| Copy rate per slice | at least 0.99 | 1.0 | testbench, `+test=workload` |
+| Line and branch coverage | 90% | passed | R06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | see R06 | R06 |
+| Core clock 1.0 GHz at SS with hold at FF | met after routing | not yet routed | |
+| Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | no clock tree yet | |
+| Static IR drop | 0.6% slice, 1.4% top | not yet analysed | |
+
+The slice's drop estimate of 0.48% in R02 rests on an assumed activity and the
+typical-only macro model, and no sign-off IR run exists yet.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+Yosys, OpenROAD, OpenSTA, Verilator and Icarus Verilog. The flow uses the ASAP7
+platform under `/opt/orfs/flow/platforms/asap7`. The protocol models need the
+Debian package `rumur`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement, the floorplan check and `signoff run --early` on both levels |
+| `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
+| `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
+| `make check-floorplan` | Holds the placed slice to its floorplan and scan targets |
+| `make model` | Runs the Murphi models of the migration protocol (outside CI) |
+| `make images` | Copies the layout pictures into `doc/images` |
+
+`build/` is a scratch folder. You can make it a link to a cache folder, and
+every result can be rebuilt from the committed files.
+
+## Documents
+
+- `doc/interface.rst`: ports, tables, timing, registers and commands, enough
+  to verify from.
+- `doc/plan.rst`: the design plan with its floorplan, clocking, sizes and
+  margins.
+- `doc/integration.rst`: notes for chip integration.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/models.rst`: the protocol models.
+- `runs/index.rst`: the table of runs, with a record of each.
