@@ -1,16 +1,21 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan images
+.PHONY: all ci check-floorplan check-top-floorplan images
 
 all: slice-place top-place
 
 include flow/slice.mk
 include flow/top.mk
+include flow/checks.mk
 -include murphi/model.mk
 
 # Hold the placed slice to its floorplan and scan targets
 check-floorplan: build/lag_slice/4_place.odb
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Hold the placed top to its channel, arrangement and pin-side targets
+check-top-floorplan: build/lag_top/6_place.odb
+	openroad -exit -no_splash scripts/check_top_floorplan.tcl
 
 # Continuous integration
 ci:
