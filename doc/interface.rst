@@ -647,6 +647,45 @@ executed and SLVERR when it was refused or the link was down.
 Every command is also refused while the link is down. A command refused for any
 reason has no effect.
 
+Access timing
+~~~~~~~~~~~~~
+
+The slave decodes all 12 address bits, so an unaligned address completes with
+SLVERR. A write waits for both its address and its data, and while either waits
+alone, a read is held back. Every command takes effect in a single ``clk``
+cycle, so it is executed entirely or not at all. In the table, H is the
+``axi_clk`` edge of the address handshake, and times are counted in ``clk``
+edges from H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Timing
+   * - AXI register read or write
+     - Response valid in the ``axi_clk`` cycle after the handshake
+   * - WR_GROUP, WR_LIST, WR_MEMBER, START, CLEAR_ECC, CLEAR_IRQ
+     - The slices register the broadcast at H+7. ``s_axi_bvalid`` is set at
+       H+12
+   * - WR_BUCKET, PUSH, RESUME, CANCEL
+     - The staging file is scanned at two cycles an entry, so the broadcast
+       reaches the slices between H+8 and H+135, and ``s_axi_bvalid`` is set
+       between H+16 and H+146
+   * - Core register read
+     - ``s_axi_rvalid`` is set at H+10
+   * - Any core-bound access while the sequencer holds the broadcast
+     - Up to 11 cycles later than above
+
+PUSH takes the lowest free staging entry. A status event in the cycle of a
+CLEAR_IRQ or CLEAR_ECC is recorded after the clear.
+
+With ``rst_n`` first sampled low at ``clk`` edge e, the top logic and the
+slices are in reset from e+2, and they leave it two edges after ``rst_n`` is
+first sampled high. With ``axi_rst_n`` first sampled low at ``axi_clk`` edge
+a, the AXI logic is in reset from edge a+2. After release, its readies can rise
+after edge a+2. LINK reads 0 within 8 ``clk`` edges of either reset, and 1
+again within 18 ``clk`` edges after the later reset is released.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

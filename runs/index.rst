@@ -72,3 +72,12 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 
      - 
      - 
+   * - `R07 <R07-top-plain-channels.rst>`_
+     - top on the slice abstract
+     - global placement
+     - -179.1
+     - -1,295
+     - +4.6 (ideal clocks)
+     - not run
+     - not run
+     - 2,060 (synthesis)

@@ -60,8 +60,46 @@ foreach slice $slices {
     [expr {[microns [[$slice getBBox] yMax]] + $site_offset}]
 }
 
-# Place the cells in the strips and the row channel
+# Keep the logic out of the row channel, which may hold only repeaters and
+# clock buffers. The hard blockage stands through global placement and
+# legalization, and is removed before repair so that buffers can use it.
+set north_row_bottom [tcl::mathfunc::max {*}[lmap slice $slices { microns [[$slice getBBox] yMin] }]]
+set south_row_top [tcl::mathfunc::min {*}[lmap slice $slices { microns [[$slice getBBox] yMax] }]]
+create_blockage -region [list [microns [$core xMin]] $south_row_top \
+  [microns [$core xMax]] $north_row_bottom]
+set hard_blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : $blockage} }]
+puts [format "place: row channel from %.2f to %.2f um kept free of logic" $south_row_top $north_row_bottom]
+
+# Place the cells in the strips
 global_placement -density $top_place_density -timing_driven
+detailed_placement
+foreach blockage $hard_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Bring the port buffers of west-edge pins at the row channel's height back
+# beside their pins, since the blockage pushed them into the strips
+set moved 0
+foreach bterm [$block getBTerms] {
+  set pin [$bterm getBBox]
+  set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  if {[$pin xMin] != [[$block getDieArea] xMin] || $y < $south_row_top || $y > $north_row_bottom} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    $inst setLocation [$core xMin] [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    incr moved
+  }
+}
+puts "place: $moved port buffers moved beside their row channel pins"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
