@@ -29,52 +29,44 @@ module lag_broadcast (
   localparam [2:0] OP_QUERY = 3'd6;
   localparam [2:0] OP_COMMIT = 3'd7;
 
-  // Select the issuer; the command and the sequencer never issue together
+  // Take the op of the command or of the sequencer, which never issue together
   wire issue_valid = cmd_valid | seq_valid;
   wire [2:0] issue_op = cmd_valid ? cmd_op : seq_op;
   wire [10:0] issue_addr = cmd_valid ? cmd_addr : seq_addr;
   wire [63:0] issue_data = cmd_valid ? cmd_data : seq_data;
   wire [1:0] issue_inject = cmd_valid ? cmd_inject : 2'b00;
 
-  // Register the op once for each row of four slices. Address and data
-  // hold between ops to save toggles across the die.
-  genvar r;
-  genvar n;
-  generate
-    for (r = 0; r < 2; r = r + 1) begin : g_row
-      reg valid_q;
-      reg [2:0] op_q;
-      reg [10:0] addr_q;
-      reg [63:0] data_q;
-      reg [1:0] inject_q;
+  // Register the op and drive it to every slice. Address and data hold
+  // between ops to save toggles across the die.
+  reg valid_q;
+  reg [2:0] op_q;
+  reg [10:0] addr_q;
+  reg [63:0] data_q;
+  reg [1:0] inject_q;
 
-      always @(posedge clk) begin
-        if (rst) begin
-          valid_q <= 1'b0;
-          op_q <= 3'd0;
-          addr_q <= 11'd0;
-          data_q <= 64'd0;
-          inject_q <= 2'd0;
-        end else begin
-          valid_q <= issue_valid;
-          op_q <= issue_valid ? issue_op : 3'd0;
-          if (issue_valid) begin
-            addr_q <= issue_addr;
-            data_q <= issue_data;
-            inject_q <= issue_inject;
-          end
-        end
-      end
-
-      for (n = 4 * r; n < 4 * r + 4; n = n + 1) begin : g_slice
-        assign bc_valid[n] = valid_q;
-        assign bc_op[3 * n + 2:3 * n] = op_q;
-        assign bc_addr[11 * n + 10:11 * n] = addr_q;
-        assign bc_data[64 * n + 63:64 * n] = data_q;
-        assign bc_inject[2 * n + 1:2 * n] = inject_q;
+  always @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      op_q <= 3'd0;
+      addr_q <= 11'd0;
+      data_q <= 64'd0;
+      inject_q <= 2'd0;
+    end else begin
+      valid_q <= issue_valid;
+      op_q <= issue_valid ? issue_op : 3'd0;
+      if (issue_valid) begin
+        addr_q <= issue_addr;
+        data_q <= issue_data;
+        inject_q <= issue_inject;
       end
     end
-  endgenerate
+  end
+
+  assign bc_valid = {8{valid_q}};
+  assign bc_op = {8{op_q}};
+  assign bc_addr = {8{addr_q}};
+  assign bc_data = {8{data_q}};
+  assign bc_inject = {8{inject_q}};
 
   // Expect the reply in the reply register four edges after the op edge
   // here: one edge into the slice, two inside it and one back

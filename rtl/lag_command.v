@@ -26,6 +26,7 @@ module lag_command (
 
   output [5:0]  entry_index,
   input  [40:0] entry,
+  input         entry_fresh,
   output        entry_write,
   output [40:0] entry_data,
   input  [6:0]  staged_count,
@@ -86,14 +87,12 @@ module lag_command (
   reg [5:0] index;
   reg free_found;
   reg [5:0] free_index;
+  reg request;
+
   // Status and data have no reset, because the AXI end can still take them
   // after the ack toggle while a core reset is under way
   reg refused_q;
   reg [31:0] result_q;
-  reg request;
-
-  // Every command takes effect in a single cycle. Dropping the link abandons
-  // the command before that cycle, so nothing is executed while it is down.
 
   // Capture the held request from the AXI end
   always @(posedge clk) begin
@@ -156,6 +155,9 @@ module lag_command (
   wire found_cancel = (state == C_FOUND) & (op == CMD_CANCEL) & (entry_mask == 8'd0) & (entry_state != ENTRY_ARMED);
   wire found_resume = (state == C_FOUND) & (op == CMD_RESUME) & (entry_state == ENTRY_STALLED);
 
+  // Step through the command. Every command takes effect in a single cycle,
+  // and a link that goes down abandons it before that cycle, so nothing is
+  // executed while the link is down.
   always @(posedge clk) begin
     if (rst) begin
       state <= C_IDLE;
@@ -205,18 +207,20 @@ module lag_command (
           end
         end
 
-        // Look for the bucket's entry, one entry a cycle
+        // Look for the bucket's entry, one entry every two cycles
         C_SCAN: begin
-          if (~free_found & (entry_state == ENTRY_FREE)) begin
-            free_found <= 1'b1;
-            free_index <= index;
-          end
-          if (scan_hit) begin
-            state <= C_FOUND;
-          end else if (index == 6'd63) begin
-            state <= C_MISSED;
-          end else begin
-            index <= index + 6'd1;
+          if (entry_fresh) begin
+            if (~free_found & (entry_state == ENTRY_FREE)) begin
+              free_found <= 1'b1;
+              free_index <= index;
+            end
+            if (scan_hit) begin
+              state <= C_FOUND;
+            end else if (index == 6'd63) begin
+              state <= C_MISSED;
+            end else begin
+              index <= index + 6'd1;
+            end
           end
         end
 
@@ -239,7 +243,9 @@ module lag_command (
         end
 
         C_PUSH: begin
-          state <= C_FINISH;
+          if (entry_fresh) begin
+            state <= C_FINISH;
+          end
         end
 
         C_FINISH: begin
@@ -277,16 +283,17 @@ module lag_command (
     end
   end
 
+  wire push_write = (state == C_PUSH) & entry_fresh;
   wire [7:0] write_rounds = found_resume ? 8'd0 : entry[32:25];
   wire [40:0] write_entry_push = {8'd0, 8'd0, data[13:8], data[5:0], addr, ENTRY_STAGED};
   wire [40:0] write_entry_update = {entry[40:33], write_rounds, entry[24:2], write_state};
 
   assign entry_index = index;
-  assign entry_write = enable & ((state == C_PUSH) | found_cancel | found_resume);
+  assign entry_write = enable & (push_write | found_cancel | found_resume);
   assign entry_data = (state == C_PUSH) ? write_entry_push : write_entry_update;
 
-  // Broadcast: table writes, a direct bucket write, or the return of a
-  // cancelled armed entry to its current destination
+  // Broadcast table writes, direct bucket writes and the return of a
+  // cancelled stalled entry to its current destination
   wire cancel_armed = found_cancel & (entry_state == ENTRY_STALLED);
   wire bucket_write = (state == C_MISSED) & (op == CMD_WR_BUCKET);
 

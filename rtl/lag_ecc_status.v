@@ -97,7 +97,7 @@ module lag_ecc_status (
   // Read one counter or log word
   assign read_data = read_index[3] ? log_word[read_index[2:0]] : count_word[read_index[2:0]];
 
-  // Keep the sticky interrupt bits; a new event wins over a clear
+  // Keep the sticky interrupt bits, where a new event wins over a clear
   reg [3:0] status;
 
   wire [3:0] status_set = {done_event, |uncorrectable_q, |corrected_q, stall_event};

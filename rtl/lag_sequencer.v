@@ -15,6 +15,7 @@ module lag_sequencer (
 
   output [5:0]  entry_index,
   input  [41:0] entry,
+  input         entry_fresh,
   output        entry_write,
   output [40:0] entry_data,
   output        round_start,
@@ -87,8 +88,12 @@ module lag_sequencer (
   wire all_committed = mask_next == 8'hFF;
   wire last_entry = index == 6'd63;
 
-  wire arm = step & (state == S_ARM) & entry_member & (entry_state == ENTRY_STAGED);
-  wire query = step & (state == S_QUERY) & entry_member & (entry_state == ENTRY_ARMED);
+  // The staging file answers a new index one cycle later, so the sweeps
+  // act on an entry only once its read is fresh
+  wire arm_step = step & (state == S_ARM) & entry_fresh;
+  wire query_step = step & (state == S_QUERY) & entry_fresh;
+  wire arm = arm_step & entry_member & (entry_state == ENTRY_STAGED);
+  wire query = query_step & entry_member & (entry_state == ENTRY_ARMED);
   wire query_answered = step & (state == S_QUERY_REPLY) & reply_done & ~stopping;
   wire commit = query_answered & all_idle;
   wire query_failed = query_answered & ~all_idle;
@@ -183,9 +188,11 @@ module lag_sequencer (
           end
 
           S_ARM: begin
-            index <= index + 6'd1;
-            if (last_entry) begin
-              state <= S_WAIT;
+            if (entry_fresh) begin
+              index <= index + 6'd1;
+              if (last_entry) begin
+                state <= S_WAIT;
+              end
             end
           end
 
@@ -198,7 +205,7 @@ module lag_sequencer (
           S_QUERY: begin
             if (query) begin
               state <= S_QUERY_REPLY;
-            end else begin
+            end else if (entry_fresh) begin
               index <= index + 6'd1;
               if (last_entry) begin
                 state <= S_END;
@@ -250,7 +257,7 @@ module lag_sequencer (
   always @(posedge clk) begin
     if (rst) begin
       wait_count <= 25'd0;
-    end else if (step & (state == S_ARM) & last_entry) begin
+    end else if (arm_step & last_entry) begin
       wait_count <= {1'b0, age_interval} + 25'd3;
     end else if ((state == S_WAIT) & (wait_count != 25'd0)) begin
       wait_count <= wait_count - 25'd1;

@@ -15,6 +15,7 @@ module lag_staging (
   input         round_start,
 
   output [41:0] entry,
+  output        entry_fresh,
   output [6:0]  staged_count,
   output [6:0]  stalled_count
 );
@@ -31,7 +32,14 @@ module lag_staging (
   wire write = select_command ? cmd_write : seq_write;
   wire [WIDTH-1:0] write_data = select_command ? cmd_data : seq_data;
 
-  // Read tree, heap order: node k selects between nodes 2k+1 and 2k+2
+  // The entry is read into a register, and a write always goes to the entry
+  // in that register
+  reg [WIDTH:0] read_q;
+  reg [5:0] read_index;
+  reg read_stale;
+
+  // Select the entry in a tree of muxes, where node k chooses between nodes
+  // 2k+1 and 2k+2
   wire [WIDTH:0] node [0:126];
 
   genvar i;
@@ -43,7 +51,7 @@ module lag_staging (
       reg member;
       wire entry_clk;
 
-      wire load = write & (index == i);
+      wire load = write & (read_index == i);
 
       // Clock the entry only when it is written or reset
       lag_clock_gate u_gate (
@@ -81,10 +89,18 @@ module lag_staging (
     end
   endgenerate
 
-  assign entry = node[0];
+  // Mark the read stale for one cycle after any write, so that a reader
+  // never acts on an entry as it was before its own write
+  always @(posedge clk) begin
+    read_q <= node[0];
+    read_index <= index;
+    read_stale <= rst | write | round_start;
+  end
 
-  // Count staged and stalled entries from each write, which always goes to
-  // the entry being read
+  assign entry = read_q;
+  assign entry_fresh = ~read_stale & (read_index == index);
+
+  // Count staged and stalled entries from each write
   wire old_staged = entry[1:0] != 2'b00;
   wire new_staged = write_data[1:0] != 2'b00;
   wire old_stalled = entry[1:0] == 2'b11;

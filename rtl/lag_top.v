@@ -82,7 +82,7 @@ module lag_top (
     .rst   (axi_rst_core)
   );
 
-  wire [7:0] slice_rst;
+  wire slice_rst;
 
   lag_slice_reset u_slice_reset (
     .clk       (clk),
@@ -178,6 +178,7 @@ module lag_top (
   wire [23:0] seq_age;
   wire [7:0] seq_max_rounds;
   wire [41:0] entry;
+  wire entry_fresh;
   wire round_start;
   wire [6:0] staged_count;
   wire [6:0] stalled_count;
@@ -223,6 +224,7 @@ module lag_top (
     .seq_max_rounds (seq_max_rounds),
     .entry_index    (cmd_entry_index),
     .entry          (entry[40:0]),
+    .entry_fresh    (entry_fresh),
     .entry_write    (cmd_entry_write),
     .entry_data     (cmd_entry_data),
     .staged_count   (staged_count),
@@ -254,6 +256,7 @@ module lag_top (
     .cmd_data       (cmd_entry_data),
     .round_start    (round_start),
     .entry          (entry),
+    .entry_fresh    (entry_fresh),
     .staged_count   (staged_count),
     .stalled_count  (stalled_count)
   );
@@ -275,6 +278,7 @@ module lag_top (
     .cmd_grant        (seq_grant),
     .entry_index      (seq_entry_index),
     .entry            (entry),
+    .entry_fresh      (entry_fresh),
     .entry_write      (seq_entry_write),
     .entry_data       (seq_entry_data),
     .round_start      (round_start),
@@ -345,7 +349,7 @@ module lag_top (
   // Slices
   lag_slice u_slice0 (
     .clk                  (clk),
-    .rst                  (slice_rst[0]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[3:0]),
     .scan_out             (scan_out[3:0]),
@@ -383,7 +387,7 @@ module lag_top (
 
   lag_slice u_slice1 (
     .clk                  (clk),
-    .rst                  (slice_rst[1]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[7:4]),
     .scan_out             (scan_out[7:4]),
@@ -421,7 +425,7 @@ module lag_top (
 
   lag_slice u_slice2 (
     .clk                  (clk),
-    .rst                  (slice_rst[2]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[11:8]),
     .scan_out             (scan_out[11:8]),
@@ -459,7 +463,7 @@ module lag_top (
 
   lag_slice u_slice3 (
     .clk                  (clk),
-    .rst                  (slice_rst[3]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[15:12]),
     .scan_out             (scan_out[15:12]),
@@ -497,7 +501,7 @@ module lag_top (
 
   lag_slice u_slice4 (
     .clk                  (clk),
-    .rst                  (slice_rst[4]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[19:16]),
     .scan_out             (scan_out[19:16]),
@@ -535,7 +539,7 @@ module lag_top (
 
   lag_slice u_slice5 (
     .clk                  (clk),
-    .rst                  (slice_rst[5]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[23:20]),
     .scan_out             (scan_out[23:20]),
@@ -573,7 +577,7 @@ module lag_top (
 
   lag_slice u_slice6 (
     .clk                  (clk),
-    .rst                  (slice_rst[6]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[27:24]),
     .scan_out             (scan_out[27:24]),
@@ -611,7 +615,7 @@ module lag_top (
 
   lag_slice u_slice7 (
     .clk                  (clk),
-    .rst                  (slice_rst[7]),
+    .rst                  (slice_rst),
     .scan_en              (scan_en),
     .scan_in              (scan_in[31:28]),
     .scan_out             (scan_out[31:28]),
@@ -650,7 +654,8 @@ module lag_top (
   // The top's own chains are added at scan insertion
   assign scan_out[34:32] = 3'b000;
 
-  // Write strobes are ignored, every write writes the whole word
+  // Leave the write strobes unused, because every write writes the whole
+  // word, and the top's scan inputs until scan insertion
   wire unused_inputs = &{1'b0, s_axi_wstrb, scan_in[34:32]};
 
 endmodule
