@@ -737,7 +737,8 @@ nor free.
    reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
 4. At the end of each round, if no entry is left but stalled ones and at
    least one entry was freed since the last START, IRQ_STATUS.DONE is set.
-   This is within 100 ``clk`` cycles after the last entry is freed. The
+   This is within 140 ``clk`` cycles after the last entry is freed, plus 11
+   cycles for each command executed meanwhile. The
    sequencer keeps running and takes new entries in its next round. A stop
    before the end of that round loses the DONE event, because the next START
    clears the record of freed entries.

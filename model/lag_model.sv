@@ -33,6 +33,20 @@ package lag_model;
   version_t versions [ENTRIES][$];
   int floor_index [SLICES][ENTRIES];
 
+  // Every slice takes a broadcast write at the same edge, so reads of one
+  // entry at one edge see the same version in every slice, and a later read
+  // in any slice sees that version or a newer one. Each sighting keeps the
+  // lowest and highest version that explain one read.
+  typedef struct {
+    longint read_edge;
+    int low;
+    int high;
+  } sighting_t;
+
+  localparam int SIGHTINGS_KEPT = 48;
+
+  sighting_t sightings [ENTRIES][$];
+
   // Every slice receives a group write in the same cycle, so group entries
   // also switch in acceptance order across slices
   longint group_floor_edge [64];
@@ -77,6 +91,7 @@ package lag_model;
   function automatic void reset_model();
     for (int k = 0; k < ENTRIES; k++) begin
       versions[k].delete();
+      sightings[k].delete();
       for (int s = 0; s < SLICES; s++) begin
         floor_index[s][k] = 0;
       end
@@ -128,6 +143,60 @@ package lag_model;
       end
     end
     return ~crc;
+  endfunction
+
+  // A key whose hash is the target, found by changing key[31:0]. The CRC is
+  // affine in the key, so the hash changes of single key bits are combined
+  // by Gaussian elimination over GF(2).
+  function automatic logic [127:0] key_for_hash(input logic [31:0] target, input logic [95:0] upper);
+    logic [31:0] row [32];
+    logic [31:0] choice [32];
+    logic [31:0] start;
+    logic [31:0] wanted;
+    logic [31:0] bits;
+    logic [31:0] swap;
+    int pivot;
+    start = crc32({upper, 32'd0});
+    for (int i = 0; i < 32; i++) begin
+      row[i] = crc32({upper, 32'd1 << i}) ^ start;
+      choice[i] = 32'd1 << i;
+    end
+
+    // Reduce the rows to one per hash bit
+    for (int b = 0; b < 32; b++) begin
+      pivot = -1;
+      for (int i = b; i < 32; i++) begin
+        if (row[i][b]) begin
+          pivot = i;
+          break;
+        end
+      end
+      if (pivot < 0) begin
+        return {upper, 32'd0};
+      end
+      swap = row[b];
+      row[b] = row[pivot];
+      row[pivot] = swap;
+      swap = choice[b];
+      choice[b] = choice[pivot];
+      choice[pivot] = swap;
+      for (int i = 0; i < 32; i++) begin
+        if (i != b && row[i][b]) begin
+          row[i] ^= row[b];
+          choice[i] ^= choice[b];
+        end
+      end
+    end
+
+    // Combine the key bits of each hash bit that must change
+    wanted = target ^ start;
+    bits = 32'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (wanted[b]) begin
+        bits ^= choice[b];
+      end
+    end
+    return {upper, bits};
   endfunction
 
   // Bucket of a lookup, or an error
@@ -251,6 +320,36 @@ package lag_model;
     end
   endfunction
 
+  // Narrow a read's versions by the reads of the same entry in other slices
+  function automatic void sighting_limits(int k, longint read_edge, inout int low, inout int high);
+    foreach (sightings[k][i]) begin
+      if (sightings[k][i].read_edge <= read_edge && sightings[k][i].low > low) begin
+        low = sightings[k][i].low;
+      end
+      if (sightings[k][i].read_edge >= read_edge && sightings[k][i].high < high) begin
+        high = sightings[k][i].high;
+      end
+    end
+  endfunction
+
+  function automatic void add_sighting(int k, longint read_edge, int low, int high);
+    sighting_t v;
+    v.read_edge = read_edge;
+    v.low = low;
+    v.high = high;
+    sightings[k].push_back(v);
+    if (sightings[k].size() > SIGHTINGS_KEPT) begin
+      void'(sightings[k].pop_front());
+    end
+  endfunction
+
+  // Forget the sightings when a core reset flushes the pipelines
+  function automatic void clear_sightings();
+    for (int k = 0; k < ENTRIES; k++) begin
+      sightings[k].delete();
+    end
+  endfunction
+
   function automatic void raise_floor(int slice, int k, int number);
     versions[k][number].seen = 1;
     if (number > floor_index[slice][k]) begin
@@ -277,6 +376,7 @@ package lag_model;
     bit slot_error;
     int slot_ecc;
     int min_group;
+    int max_group;
     int min_bucket;
     int match_count;
     string options;
@@ -301,7 +401,9 @@ package lag_model;
     end else if (accept_edge == group_floor_edge[group] && group_floor_before[group] > group_low) begin
       group_low = group_floor_before[group];
     end
+    sighting_limits(group_key, accept_edge + 1, group_low, group_high);
     min_group = -1;
+    max_group = -1;
     min_bucket = -1;
     match_count = 0;
     options = "";
@@ -317,6 +419,7 @@ package lag_model;
           if (min_group < 0) begin
             min_group = g;
           end
+          max_group = g;
           if (ecc_used < 0) begin
             ecc_used = 0;
           end else if (ecc_used != 0) begin
@@ -342,6 +445,7 @@ package lag_model;
           if (min_group < 0) begin
             min_group = g;
           end
+          max_group = g;
           if (bucket_used == -1) begin
             bucket_used = bucket;
             min_bucket = b;
@@ -358,7 +462,8 @@ package lag_model;
     end
 
     if (match_count == 0) begin
-      message = $sformatf("dest %0d error %0d, allowed (dest/error):%s", dest, error, options);
+      message = $sformatf("dest %0d error %0d, allowed (dest/error):%s, group versions %0d to %0d", dest, error,
+                          options, group_low, group_high);
       return 0;
     end
     if (group_high > group_low) begin
@@ -376,6 +481,7 @@ package lag_model;
       end
     end
     raise_floor(slice, group_key, min_group);
+    add_sighting(group_key, accept_edge + 1, min_group, max_group);
     if (accept_edge > group_floor_edge[group]) begin
       group_floor_before[group] = group_floor[group];
       group_floor_edge[group] = accept_edge;
@@ -409,12 +515,49 @@ package lag_model;
       return 0;
     end
     window(k, slice, accept_edge + 2, accept_edge, low, high);
+    sighting_limits(k, accept_edge + 1, low, high);
     base = low;
     for (int i = low; i <= high && i < low + 64; i++) begin
       if (!versions[k][i].dead) begin
         mask[i - low] = 1'b1;
       end
     end
+    if (mask == 64'd0) begin
+      message = $sformatf("no version of group list %0d fits the other slices' reads", group);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // A descriptor that produced no copy. Its list must have been empty in one
+  // of the versions that it may have read.
+  function automatic bit list_dropped(input int slice, input longint accept_edge, input logic [7:0] group);
+    int k;
+    int low;
+    int high;
+    int first;
+    int last;
+    k = entry_key(TLIST, int'(group));
+    if (versions[k].size() == 0) begin
+      return 0;
+    end
+    window(k, slice, accept_edge + 2, accept_edge, low, high);
+    sighting_limits(k, accept_edge + 1, low, high);
+    first = -1;
+    last = -1;
+    for (int i = low; i <= high; i++) begin
+      if (!versions[k][i].dead && versions[k][i].value == 64'd0) begin
+        if (first < 0) begin
+          first = i;
+        end
+        last = i;
+      end
+    end
+    if (first < 0) begin
+      return 0;
+    end
+    raise_floor(slice, k, first);
+    add_sighting(k, accept_edge + 1, first, last);
     return 1;
   endfunction
 
@@ -435,6 +578,9 @@ package lag_model;
     int next_bit;
     bit port_match;
     int min_member;
+    int max_member;
+    int first_candidate;
+    int last_candidate;
     int candidates;
     string options;
 
@@ -480,8 +626,10 @@ package lag_model;
       return 0;
     end
     window(member_key, slice, copy_edge - 3, accept_edge, low, high);
+    sighting_limits(member_key, copy_edge - 3, low, high);
     port_match = 0;
     min_member = -1;
+    max_member = -1;
     options = "";
     for (int i = low; i <= high; i++) begin
       if (versions[member_key][i].dead) begin
@@ -493,6 +641,7 @@ package lag_model;
         if (min_member < 0) begin
           min_member = i;
         end
+        max_member = i;
       end
     end
     if (!port_match) begin
@@ -507,20 +656,27 @@ package lag_model;
       end
     end
     raise_floor(slice, member_key, min_member);
+    add_sighting(member_key, copy_edge - 3, min_member, max_member);
     if (last) begin
+      first_candidate = -1;
+      last_candidate = -1;
       for (int c = 0; c < candidates; c++) begin
         if (mask[c]) begin
-          if (candidates > 1) begin
-            if (c < candidates - 1) begin
-              window_old++;
-            end else begin
-              window_new++;
-            end
+          if (first_candidate < 0) begin
+            first_candidate = c;
           end
-          raise_floor(slice, k, base + c);
-          break;
+          last_candidate = c;
         end
       end
+      if (candidates > 1) begin
+        if (first_candidate < candidates - 1) begin
+          window_old++;
+        end else begin
+          window_new++;
+        end
+      end
+      raise_floor(slice, k, base + first_candidate);
+      add_sighting(k, accept_edge + 1, base + first_candidate, base + last_candidate);
     end
     return 1;
   endfunction

@@ -18,6 +18,10 @@ module lag_top_tb;
   localparam longint AXI_TIMEOUT = 400;
   localparam longint AXI_RESET_LAG = 4;
 
+  // IRQ_STATUS.DONE after the last entry is freed, as specified
+  localparam longint DONE_LATENCY_MAX = 140;
+  localparam longint COMMAND_GRANT_MAX = 11;
+
   // Register addresses
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_LINK = 12'h004;
@@ -199,13 +203,17 @@ module lag_top_tb;
   longint ing_until [8];
   int ing_percent [8];
   int ing_fixed [8];
-  int ing_pick [128];
+  int ing_pick [1024];
+  int ing_pick_size;
   bit egr_enable [8];
   longint egr_from [8];
   longint egr_until [8];
   int egr_percent [8];
   int egr_fixed [8];
-  int egr_pick [16];
+  int egr_pick [256];
+  int egr_pick_size;
+  bit egr_in_order;
+  int egr_position [8];
   int egr_hash_mode;
   logic [23:0] tag_count [8];
   logic [31:0] meta_count [8];
@@ -243,7 +251,7 @@ module lag_top_tb;
             int'($urandom % 100) < ing_percent[s]) begin
           ing_valid[s] = 1'b1;
           ing_key[128*s +: 128] = use_fixed_key ? fixed_key : random_key();
-          ing_group[6*s +: 6] = 6'((ing_fixed[s] >= 0) ? ing_fixed[s] : ing_pick[$urandom % 128]);
+          ing_group[6*s +: 6] = 6'((ing_fixed[s] >= 0) ? ing_fixed[s] : ing_pick[$urandom % ing_pick_size]);
           ing_tag[24*s +: 24] = tag_count[s];
           tag_count[s] = tag_count[s] + 24'd1;
         end else begin
@@ -254,7 +262,14 @@ module lag_top_tb;
         if (egr_enable[s] && edge_no + 1 >= egr_from[s] && edge_no + 1 < egr_until[s] &&
             int'($urandom % 100) < egr_percent[s]) begin
           egr_valid[s] = 1'b1;
-          egr_group[8*s +: 8] = 8'((egr_fixed[s] >= 0) ? egr_fixed[s] : egr_pick[$urandom % 16]);
+          if (egr_fixed[s] >= 0) begin
+            egr_group[8*s +: 8] = 8'(egr_fixed[s]);
+          end else if (egr_in_order) begin
+            egr_group[8*s +: 8] = 8'(egr_pick[egr_position[s] % egr_pick_size]);
+            egr_position[s]++;
+          end else begin
+            egr_group[8*s +: 8] = 8'(egr_pick[$urandom % egr_pick_size]);
+          end
           egr_hash[16*s +: 16] = egress_hash_value();
           egr_meta[64*s +: 64] = {8'hA5, 21'd0, 3'(s), meta_count[s]};
           meta_count[s] = meta_count[s] + 32'd1;
@@ -473,8 +488,10 @@ module lag_top_tb;
       fail($sformatf("slice %0d: copy with meta %016h that no accepted descriptor carries", s, meta));
       return;
     end
+    // Descriptors passed over must have read an empty list
     for (int i = 0; i < index; i++) begin
-      if (!egr_q[s][0].drop) begin
+      if (!egr_q[s][0].drop && (egr_q[s][0].started ||
+                                !list_dropped(s, egr_q[s][0].accept, egr_q[s][0].group))) begin
         fail($sformatf("slice %0d: copies of meta %016h (accepted at %0d) missing or cut short",
                        s, egr_q[s][0].meta, egr_q[s][0].accept));
       end
@@ -549,9 +566,17 @@ module lag_top_tb;
       end else if (cpy_valid[s] !== 1'b0 && e > 20) begin
         fail($sformatf("slice %0d: cpy_valid is %b", s, cpy_valid[s]));
       end
+      // With no copy leaving, a descriptor past the latency bound owes
+      // copies unless its list was empty, and then it has been dropped
       owed = 0;
       for (int i = 0; i < egr_q[s].size(); i++) begin
         if (!egr_q[s][i].drop && egr_q[s][i].accept + COPY_LATENCY_MAX <= e) begin
+          if (cpy_valid[s] !== 1'b1 && !egr_q[s][i].started &&
+              list_dropped(s, egr_q[s][i].accept, egr_q[s][i].group)) begin
+            egr_q[s].delete(i);
+            i--;
+            continue;
+          end
           owed = 1;
           break;
         end
@@ -848,8 +873,9 @@ module lag_top_tb;
   bit release_core_with_access;
   bit pulse_core_with_access;
   bit release_axi_with_access;
-  int stream_hook_slice;
+  int stream_hook_slice;   // 8 starts a stream in every slice
   longint stream_hook_offset;
+  longint stream_hook_length;   // 0 for a stream without end
   longint stream_hook_edge;
 
   // Wait for the falling edge of clk after a rising edge of axi_clk
@@ -886,6 +912,7 @@ module lag_top_tb;
       stage_armed[b] = 0;
     end
     clear_ecc();
+    clear_sightings();
     lag_model::irq_status = 4'd0;
   endtask
 
@@ -926,7 +953,14 @@ module lag_top_tb;
       release_axi_with_access = 0;
     end
     if (address == A_CMD && stream_hook_slice >= 0) begin
-      ing_from[stream_hook_slice] = edge_no + 2 + stream_hook_offset;
+      for (int s = 0; s < 8; s++) begin
+        if (s == stream_hook_slice || stream_hook_slice == 8) begin
+          ing_from[s] = edge_no + 2 + stream_hook_offset;
+          if (stream_hook_length > 0) begin
+            ing_until[s] = ing_from[s] + stream_hook_length;
+          end
+        end
+      end
       stream_hook_edge = edge_no + 2;
       stream_hook_slice = -1;
     end
@@ -1639,18 +1673,24 @@ module lag_top_tb;
     if ((data & 32'hFF80_80FE) != 0) begin
       fail($sformatf("SEQ_STATUS reserved bits set: %08h", data));
     end
+    if (running != int'(seq_running)) begin
+      fail($sformatf("SEQ_STATUS running bit %0d, expected %0d", running, seq_running));
+    end
   endtask
 
-  // IRQ_STATUS.DONE follows the last freed entry. The specification gives no
-  // bound, so allow a few rounds.
+  // IRQ_STATUS.DONE is set within 100 cycles after the last entry is freed.
+  // freed_edge is no earlier than the freeing, so a read taken more than 100
+  // cycles after it must find DONE.
   task automatic do_wait_done(input longint freed_edge);
     int resp;
     logic [31:0] data;
     longint issue;
     longint response;
+    longint polls = 0;
     forever begin
       axi_read(A_IRQ_STATUS, resp, data, issue, response);
       core_read_count++;
+      polls++;
       if (resp == OKAY && data[3]) begin
         lag_model::irq_status[3] = 1'b1;
         if (response - freed_edge > done_latency) begin
@@ -1658,8 +1698,9 @@ module lag_top_tb;
         end
         return;
       end
-      if (edge_no - freed_edge > 2000) begin
-        fail("IRQ_STATUS.DONE not set within 2000 cycles of the last entry leaving");
+      if (issue > freed_edge + DONE_LATENCY_MAX + COMMAND_GRANT_MAX * polls) begin
+        fail($sformatf("IRQ_STATUS.DONE not set by edge %0d, %0d cycles after the last entry left", issue,
+                       issue - freed_edge));
         return;
       end
       wait_cycles(10);
@@ -2284,6 +2325,7 @@ module lag_top_tb;
       tag_count[s] = 24'd0;
       meta_count[s] = 32'd0;
       ing_taken_edge[s] = -1;
+      egr_position[s] = 0;
       egr_taken_edge[s] = -1;
       last_low_ing[s] = 0;
       last_low_egr[s] = 0;
@@ -2291,12 +2333,15 @@ module lag_top_tb;
       ing_q[s].delete();
       egr_q[s].delete();
     end
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < 1024; i++) begin
       ing_pick[i] = 0;
     end
-    for (int i = 0; i < 16; i++) begin
+    ing_pick_size = 128;
+    for (int i = 0; i < 256; i++) begin
       egr_pick[i] = 0;
     end
+    egr_pick_size = 16;
+    egr_in_order = 0;
     egr_hash_mode = 0;
     use_fixed_key = 0;
     fixed_key = '0;
@@ -2368,6 +2413,7 @@ module lag_top_tb;
     release_axi_with_access = 0;
     stream_hook_slice = -1;
     stream_hook_offset = 0;
+    stream_hook_length = 0;
     stream_hook_edge = 0;
     link_up = 0;
     cmd_count = 0;

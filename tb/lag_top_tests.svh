@@ -8,19 +8,36 @@
     return int'(newest(TBUCKET, bucket) & 64'h3F);
   endfunction
 
-  // Buckets 0 to 63, the hot hashed group 0 over 0 to 47, the cold group 1
-  // over 48 to 63, a direct group and three groups that fail
+  // Sixty-four buckets in pairs, one pair in each activity group of 32
+  // buckets. Pair j holds buckets 32j + 2(j mod 16) and the next one, so the
+  // pairs reach all four banks and both slots of a word.
+  function automatic int base_bucket(int index);
+    return 32 * (index / 2) + 2 * ((index / 2) % 16) + index % 2;
+  endfunction
+
+  // The last sixteen buckets are the cold ones that migrate under traffic
+  function automatic int cold_bucket(int index);
+    return base_bucket(48 + index % 16);
+  endfunction
+
+  // Hot hashed groups 0 to 23 over pairs 0 to 23, mirrored in groups 32 to 55
+  // of the other macro, cold groups 24 to 31 over pairs 24 to 31, a direct
+  // group and three groups that fail
   task automatic setup_base();
     $display("setting up the base tables");
-    for (int b = 0; b < 64; b++) begin
-      write_bucket(b, (b / 4 * 5 + 3) % 64, 0, 0);
+    for (int i = 0; i < 64; i++) begin
+      write_bucket(base_bucket(i), (i / 4 * 5 + 3) % 64, 0, 0);
     end
-    write_group(0, 0, 48, 1);
-    write_group(1, 48, 16, 1);
-    write_group(2, 7, 0, 2);
-    write_group(3, 0, 0, 1);
-    write_group(4, 3, 4, 0);
-    write_group(5, 3, 4, 3);
+    for (int j = 0; j < 32; j++) begin
+      write_group(j, base_bucket(2 * j), 2, 1);
+    end
+    for (int j = 0; j < 24; j++) begin
+      write_group(32 + j, base_bucket(2 * j), 2, 1);
+    end
+    write_group(56, base_bucket(7), 0, 2);
+    write_group(57, 0, 0, 1);
+    write_group(58, 3, 4, 0);
+    write_group(59, 3, 4, 3);
     write_list(0, 64'h2);
     write_list(1, 64'h4);
     write_list(2, (64'd1 << 5) | (64'd1 << 9));
@@ -41,10 +58,16 @@
     write_member(40, member_value(7, 11, 5));
     write_member(62, member_value(10, 63, 63));
     write_member(63, member_value(1, 44, 0));
-    for (int i = 0; i < 128; i++) begin
-      ing_pick[i] = (i < 112) ? 0 : 2 + i % 4;
+    ing_pick_size = 1024;
+    for (int i = 0; i < 1024; i++) begin
+      if (i < 896) begin
+        ing_pick[i] = (i % 48 < 24) ? i % 48 : 8 + i % 48;
+      end else if (i < 1016) begin
+        ing_pick[i] = 56 + i % 4;
+      end else begin
+        ing_pick[i] = 24 + i % 8;
+      end
     end
-    ing_pick[127] = 1;
     egr_pick[0] = 0;
     egr_pick[1] = 0;
     egr_pick[2] = 0;
@@ -74,7 +97,7 @@
   task automatic push_batch(input int first, input int count);
     int b;
     for (int i = 0; i < count; i++) begin
-      b = 48 + (first + i) % 16;
+      b = cold_bucket(first + i);
       push(b, current_dest(b), (current_dest(b) + 17 + i) % 64);
     end
   endtask
@@ -182,7 +205,7 @@
     longint assert_edge;
     logic [31:0] refused_group;
     $display("core reset of %0d cycles after a history of parity %0d, edge %0d", length, parity, edge_no);
-    refused_group = {2'd0, 2'd2, 1'b0, 11'd0, 5'd0, 11'd9};
+    refused_group = {2'd0, 2'd2, 1'b0, 11'd0, 5'd0, 11'(base_bucket(9))};
     reg_write(A_AGE, 32'd12, OKAY);
     reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
     start_sequencer();
@@ -195,7 +218,7 @@
 
     if (length >= 16) begin
       // Reset while a table write is pending
-      b = 3 + parity;
+      b = base_bucket(3 + parity);
       fork
         reset_pending_write(b, (current_dest(b) + 9) % 64);
         begin
@@ -215,7 +238,7 @@
       // The link is down and core-bound accesses fail
       wait_until(core_low_edge + 10);
       reg_expect(A_LINK, 32'd0);
-      write_group(2, 9, 0, 2, SLVERR);
+      write_group(2, base_bucket(9), 0, 2, SLVERR);
       reg_read(A_SEQ_STATUS, SLVERR, data);
       if (data !== 32'd0) begin
         fail($sformatf("core register read during reset returned data %08h", data));
@@ -247,7 +270,7 @@
 
     // The access in the first cycle after the reset
     if (first_is_command) begin
-      write_group(2, 9, 0, 2, SLVERR);
+      write_group(2, base_bucket(9), 0, 2, SLVERR);
     end else begin
       axi_read(A_ID, resp, data, issue, response);
       if (resp != OKAY || data != {16'h4C41, 16'(BUCKETS)}) begin
@@ -275,7 +298,7 @@
 
     // Restore the buckets that were staged, and reissue the pending write
     for (int i = 0; i < 16; i++) begin
-      b = 48 + i;
+      b = cold_bucket(i);
       if (order_on[b]) begin
         write_bucket(b, stage_new[b], stage_new[b], 0);
       end
@@ -328,7 +351,7 @@
     end
 
     // Reset while a table write is pending
-    b = 8 + parity;
+    b = base_bucket(8 + parity);
     fork
       reset_pending_write(b, (current_dest(b) + 11) % 64);
       begin
@@ -352,7 +375,7 @@
     core_read_count = 0;
     release_axi_with_access = 1;
     if (first_is_command) begin
-      write_group(2, 9, 0, 2, ANY);
+      write_group(2, base_bucket(9), 0, 2, ANY);
     end else begin
       axi_read(A_AGE, resp, data, issue, response);
       if (resp != OKAY || data != 32'h1000) begin
@@ -423,7 +446,17 @@
     wait_cycles(int'($urandom % 24));
   endtask
 
+  // Each collision phase rewrites one entry while every slice reads it or an
+  // entry that differs from it in one address bit. The written entries have
+  // all address bits at 1 or all at 0 within their macro, so every bit of
+  // the bypass compare is tested both ways.
+  int collide_groups [2] = '{31, 32};
+  int collide_buckets [4] = '{0, 1021, 514, 511};
+  int collide_lists [2] = '{127, 128};
+
   task automatic test_collide();
+    int entry;
+    int other;
     power_on_reset();
     bready_mode = 1;
     write_bucket(300, 7, 0, 0);
@@ -431,73 +464,127 @@
     write_bucket(302, 11, 0, 0);
     write_bucket(303, 12, 0, 0);
     write_group(20, 300, 0, 2);
-    for (int d = 3; d <= 6; d++) begin
-      write_member(d, member_value(d - 2, 10 * d, 1));
-    end
-    write_list(40, 64'h8);
-    write_list(41, 64'h18);
-
-    // Group table
-    $display("group table writes, edge %0d", edge_no);
-    for (int s = 0; s < 8; s++) begin
-      ingress(s, 20, 100);
-    end
-    wait_cycles(20);
-    for (int i = 0; i < 8; i++) begin
-      case (i % 4)
-        0: write_group(20, 301, 0, 2);
-        1: write_group(20, 300, 0, 2);
-        2: write_group(20, 302, 2, 1);
-        default: write_group(20, 300, 0, 2);
-      endcase
-      gap();
+    for (int d = 0; d < 64; d++) begin
+      write_member(d, member_value(d % 11, d, 3));
     end
 
-    // Bucket table
-    $display("bucket table writes, edge %0d", edge_no);
-    for (int i = 0; i < 8; i++) begin
-      case (i % 4)
-        0: write_bucket(300, 20, 0, 0);
-        1: write_bucket(300, 33, 0, 0);
-        2: write_bucket(300, 50, 51, 3);
-        default: write_bucket(300, 7 + i, 0, 0);
-      endcase
-      gap();
+    // Group table, an entry in each macro
+    foreach (collide_groups[n]) begin
+      entry = collide_groups[n];
+      $display("group table writes to entry %0d, edge %0d", entry, edge_no);
+      write_group(entry, 300, 0, 2);
+      for (int k = 0; k < 5; k++) begin
+        write_group(entry ^ (1 << k), 303, 0, 2);
+      end
+      ing_pick_size = 128;
+      for (int i = 0; i < 128; i++) begin
+        ing_pick[i] = (i % 2 == 0) ? entry : entry ^ (1 << ((i / 2) % 5));
+      end
+      for (int s = 0; s < 8; s++) begin
+        ingress(s, -1, 100);
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++) begin
+        case (i % 4)
+          0: write_group(entry, 301, 0, 2);
+          1: write_group(entry, 300, 0, 2);
+          2: write_group(entry, 302, 2, 1);
+          default: write_group(entry, 300, 0, 2);
+        endcase
+        gap();
+      end
     end
 
-    // Group lists
-    $display("group list writes, edge %0d", edge_no);
-    for (int s = 0; s < 8; s++) begin
-      egress(s, 40, 100);
+    // Bucket table, a bucket in each bank beside the buckets that differ from
+    // it in one bit of the word or the slot
+    foreach (collide_buckets[n]) begin
+      entry = collide_buckets[n];
+      $display("bucket table writes to bucket %0d, edge %0d", entry, edge_no);
+      write_bucket(entry, 20, 0, 0);
+      write_group(0, entry, 0, 2);
+      for (int k = 2; k < 10; k++) begin
+        other = entry ^ (1 << k);
+        write_bucket(other, 30 + k, 0, 0);
+        write_group(k - 1, other, 0, 2);
+      end
+      for (int i = 0; i < 128; i++) begin
+        ing_pick[i] = (i % 2 == 0) ? 0 : 1 + (i / 2) % 8;
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++) begin
+        case (i)
+          0: write_bucket(entry, 21 + n, 0, 0);
+          1: write_bucket(entry, 50, 51, 3);
+          2: write_bucket(entry, 26 + n, 0, 0);
+          default: write_bucket(entry, 7 + n, 0, 0);
+        endcase
+        gap();
+      end
     end
-    wait_cycles(20);
-    for (int i = 0; i < 8; i++) begin
-      case (i % 4)
-        0: write_list(40, 64'h30);
-        1: write_list(40, 64'h40);
-        2: write_list(40, 64'h78);
-        default: write_list(40, 64'h8);
-      endcase
-      gap();
+    traffic_off();
+
+    // Group lists, a list in each macro. The list turns empty while a
+    // descriptor reads it in every cycle, so some read at the write edge
+    // finds the new empty list in the write data.
+    foreach (collide_lists[n]) begin
+      entry = collide_lists[n];
+      $display("group list writes to list %0d, edge %0d", entry, edge_no);
+      write_list(entry, 64'h8);
+      for (int k = 0; k < 7; k++) begin
+        write_list(entry ^ (1 << k), 64'd1 << (10 + k));
+      end
+      for (int i = 0; i < 14; i++) begin
+        egr_pick[i] = (i % 2 == 0) ? entry : entry ^ (1 << (i / 2));
+      end
+      egr_pick_size = 14;
+      for (int s = 0; s < 8; s++) begin
+        egress(s, -1, 100);
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 12; i++) begin
+        case (i)
+          0: write_list(entry, 64'h0);
+          1: write_list(entry, 64'h40);
+          2: write_list(entry, 64'h0);
+          3: write_list(entry, 64'h8);
+          4: write_list(entry, 64'h0);
+          5: write_list(entry, 64'h8000_0000_0000_0000);
+          6: write_list(entry, 64'h0);
+          7: write_list(entry, 64'h30);
+          8: write_list(entry, 64'h40);
+          9: write_list(entry, 64'h78);
+          10: write_list(entry, 64'h8000_0000_0000_0008);
+          default: write_list(entry, 64'h8);
+        endcase
+        gap();
+      end
     end
 
-    // Member entries, with several copies per descriptor
+    // Member entries 63 and 0 and those one bit away, each list giving
+    // several copies per descriptor
     $display("member writes, edge %0d", edge_no);
+    write_list(41, 64'h8000_0000_0000_0000 | 64'h4000_0000_0000_0000 | 64'h2000_0000_0000_0000 |
+                   64'h0800_0000_0000_0000 | 64'h0080_0000_0000_0000 | 64'h0000_8000_0000_0000 |
+                   64'h0000_0000_8000_0000);
+    write_list(42, 64'h0000_0001_0001_0117);
     for (int s = 0; s < 8; s++) begin
-      egress(s, 41, 100);
+      egress(s, (s % 2 == 0) ? 41 : 42, 100);
     end
     wait_cycles(20);
     for (int i = 0; i < 8; i++) begin
       case (i % 4)
-        0: write_member(3, member_value(2, 50, 1));
-        1: write_member(4, member_value(0, 0, 0));
-        2: write_member(3, member_value(10, 1, 2));
-        default: write_member(4, member_value(5, 33, 3));
+        0: write_member(63, member_value(2, 50, 1));
+        1: write_member(0, member_value(0, 0, 0));
+        2: write_member(63, member_value(10, 1, 2));
+        default: write_member(0, member_value(5, 33, 3));
       endcase
       gap();
     end
 
     // Two writes back to back on one entry
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, 20, 100);
+    end
     for (int i = 0; i < 4; i++) begin
       write_group(20, 301, 0, 2);
       write_group(20, 300, 0, 2);
@@ -617,6 +704,22 @@
   // edges: range edges, modes and member counts
   // ------------------------------------------------------------------
 
+  // Sizes whose first boundary falls within a few units of a hash step
+  int boundary_sizes [12] = '{1, 2, 3, 5, 7, 15, 17, 255, 257, 1023, 1024, 2047};
+  int boundary_groups [12] = '{20, 21, 22, 23, 24, 25, 40, 41, 42, 43, 44, 45};
+
+  // The largest hash below the first boundary (side 0) and the smallest at
+  // or above it (side 1). Size 1 has no boundary, so it takes the largest
+  // hash and hash 0.
+  function automatic logic [31:0] boundary_hash(int size, int side);
+    longint below;
+    if (size == 1) begin
+      return (side == 0) ? 32'hFFFF_FFFF : 32'd0;
+    end
+    below = ((64'd1 << 32) - 1) / longint'(size);
+    return 32'(below + side);
+  endfunction
+
   task automatic test_edges();
     int resp;
     longint issue;
@@ -707,9 +810,33 @@
     fixed_key = 128'h0F0E_0D0C_0B0A_0908_0706_0504_0302_0100;
     lookups(2, 18, 2);
     lookups(3, 16, 2);
+
+    // Hashes on each side of the first bucket boundary, hash x size just
+    // below and just above 2^32, in every slice. The product is exact, so
+    // the bucket changes exactly there.
+    $display("bucket boundaries of the scaling, edge %0d", edge_no);
+    write_bucket(600, 41, 0, 0);
+    write_bucket(601, 42, 0, 0);
+    foreach (boundary_sizes[i]) begin
+      write_group(boundary_groups[i], 600, boundary_sizes[i], 1);
+    end
+    foreach (boundary_sizes[i]) begin
+      for (int side = 0; side < 2; side++) begin
+        fixed_key = key_for_hash(boundary_hash(boundary_sizes[i], side), 96'($urandom));
+        if (crc32(fixed_key) != boundary_hash(boundary_sizes[i], side)) begin
+          fail("bench: no key found for a hash");
+        end
+        for (int s = 0; s < 8; s++) begin
+          ingress(s, boundary_groups[i], 100, edge_no + 2, edge_no + 3);
+        end
+        wait_cycles(3);
+      end
+    end
     use_fixed_key = 0;
     drain();
+    egress_shapes();
   endtask
+
 
   // ------------------------------------------------------------------
   // regs: AXI registers, addresses and the handshake
@@ -932,6 +1059,7 @@
     end
     wait_cycles(200);
     drain();
+    activity_groups();
   endtask
 
   // ------------------------------------------------------------------
@@ -1028,6 +1156,7 @@
                        staged_count));
       end
       entries_freed(seen_edge);
+      do_wait_done(seen_edge);
       reg_read(A_IRQ_STATUS, OKAY, data);
       if (data[3:0] != 4'h8) begin
         fail($sformatf("trial %0d: IRQ_STATUS %08h after the entry was freed", offset, data));
@@ -1069,6 +1198,106 @@
     end
     $display("trial offset %0d: zone %0d, %0d old results in the stream, %0d other slices committed", offset,
              zone, old_count, others_new);
+  endtask
+
+  // One bucket in each bank, in four activity groups and both slots
+  int replay_buckets [4] = '{33, 258, 639, 980};
+  int replay_groups [4] = '{20, 53, 21, 54};
+
+  // A bucket in activity group g, in bank g * 3 mod 4
+  function automatic int window_bucket(int g);
+    return 32 * g + (7 * g) % 32;
+  endfunction
+
+  // Replay one offset of the window in every slice, with a stream or with a
+  // single lookup. At the busy offset every slice suppresses the COMMIT, so
+  // none may move. At the committed offset every slice shows the erratum.
+  task automatic replay(input int bucket, input int group, input int offset, input bit busy,
+                        input bit single = 0);
+    int a;
+    int b;
+    int old_count;
+    bit got_new;
+    int running;
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    traffic_off();
+    wait_cycles(20);
+    axi_reset(3);
+    wait_link();
+    reg_write(A_AGE, 32'd12, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd1, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h9, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    lag_model::irq_status = 4'd0;
+    a = current_dest(bucket);
+    b = (a == 13) ? 14 : 13;
+    push(bucket, a, b);
+    clear_seen();
+    record_results = 1;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, group, 100, NEVER);
+    end
+    stream_hook_slice = 8;
+    stream_hook_offset = offset;
+    stream_hook_length = single ? 1 : 0;
+    start_sequencer();
+    wait_until(stream_hook_edge + offset + 100);
+    traffic_off();
+    wait_cycles(20);
+    record_results = 0;
+
+    for (int s = 0; s < 8; s++) begin
+      got_new = 0;
+      old_count = 0;
+      for (int i = 0; i < seen_count[s]; i++) begin
+        if (int'(seen_dest[s][i]) == b) begin
+          got_new = 1;
+          break;
+        end
+        old_count++;
+      end
+      if (single && seen_count[s] != 1) begin
+        fail($sformatf("bucket %0d, offset %0d: slice %0d gave %0d results for one lookup", bucket, offset, s,
+                       seen_count[s]));
+      end
+      if (busy && got_new) begin
+        fail($sformatf("bucket %0d, offset %0d: slice %0d moved after %0d old results, although its lookups set the bit before the COMMIT read it",
+                       bucket, offset, s, old_count));
+      end
+      if (!busy && (!got_new || old_count != 3)) begin
+        fail($sformatf("bucket %0d, offset %0d: slice %0d gave %0d old results (new one seen: %0d), expected the erratum",
+                       bucket, offset, s, old_count, got_new));
+      end
+    end
+
+    read_seq_status(running, staged_count, stalled_count, seen_edge);
+    if (busy) begin
+      lag_model::irq_status = 4'h1;
+      reg_expect(A_SEQ_STATUS, 32'h0001_0101);
+      reg_expect(A_STALLED, 32'h8000_0000 | 32'(bucket));
+      reg_expect(A_IRQ_STATUS, 32'h1);
+      cancel(bucket, OKAY);
+    end else begin
+      if (staged_count != 0) begin
+        fail($sformatf("bucket %0d, offset %0d: %0d entries staged after every slice moved", bucket, offset,
+                       staged_count));
+      end
+      entries_freed(seen_edge);
+      do_wait_done(seen_edge);
+      lag_model::irq_status = 4'h8;
+      reg_expect(A_STALLED, 32'd0);
+      reg_expect(A_IRQ_STATUS, 32'h8);
+    end
+    stream_hook_length = 0;
+    if (busy) begin
+      $display("replay of offset %0d on bucket %0d in bank %0d: every slice suppressed the COMMIT", offset,
+               bucket, bucket % 4);
+    end else begin
+      $display("replay of offset %0d on bucket %0d in bank %0d: every slice shows the erratum", offset, bucket,
+               bucket % 4);
+    end
   endtask
 
   task automatic test_erratum();
@@ -1153,7 +1382,322 @@
     if (erratum_seen == 0) begin
       fail("the packet-order checker saw no erratum window");
     end
+
+    // Both offsets again on a bucket in each bank, with every slice streaming
+    for (int i = 0; i < 4; i++) begin
+      write_bucket(replay_buckets[i], 13, 0, 0);
+      write_group(replay_groups[i], replay_buckets[i], 0, 2);
+    end
+    for (int i = 0; i < 4; i++) begin
+      replay(replay_buckets[i], replay_groups[i], low, 1);
+      replay(replay_buckets[i], replay_groups[i], high, 0);
+    end
+
+    // One lookup in every slice that sets the bit one edge before the COMMIT
+    // reads it holds the bucket back, on a bucket in every activity group
+    for (int g = 0; g < 32; g++) begin
+      write_bucket(window_bucket(g), 13, 0, 0);
+    end
+    for (int g = 0; g < 32; g++) begin
+      write_group((g % 2 == 0) ? 60 : 28, window_bucket(g), 0, 2);
+      replay(window_bucket(g), (g % 2 == 0) ? 60 : 28, low - 1, 1, 1);
+    end
     drain();
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Egress shapes, part of edges: bitmaps of every shape in every slice,
+  // and empty lists
+  // ------------------------------------------------------------------
+
+  // Two sets of 256 lists. The first holds single bits, neighbouring pairs and
+  // triples at every position, dense random bitmaps and pairs two apart. The
+  // second holds pairs 3, 5, 9, 17 and 33 apart, which take every input of
+  // the prefix OR that clears the lowest bit. Lists 127, 254 and 255 stay
+  // empty, so both macros hold one.
+  int shape_distances [5] = '{3, 5, 9, 17, 33};
+
+  function automatic logic [63:0] shape_bitmap(int set, int list);
+    int first;
+    int distance;
+    if (list == 127 || list >= 254) begin
+      return 64'd0;
+    end
+    if (set == 0) begin
+      if (list < 64) begin
+        return 64'd1 << list;
+      end else if (list < 127) begin
+        return 64'd3 << (list - 64);
+      end else if (list < 190) begin
+        return 64'd7 << (list - 128);
+      end else if (list < 206) begin
+        return (list % 2 == 0) ? {$urandom, $urandom} | {$urandom, $urandom} : {$urandom, $urandom};
+      end
+      return 64'd5 << (list - 206);
+    end
+    first = list - (list > 127 ? 1 : 0);
+    distance = 3;
+    foreach (shape_distances[i]) begin
+      distance = shape_distances[i];
+      if (first < 64 - distance) begin
+        break;
+      end
+      first -= 64 - distance;
+    end
+    if (first >= 64 - distance) begin
+      return 64'd0;
+    end
+    return (64'd1 << first) | (64'd1 << (first + distance));
+  endfunction
+
+  // Every destination has a member entry, with counts 0 to 10
+  task automatic setup_members();
+    for (int d = 0; d < 64; d++) begin
+      write_member(d, member_value(d % 11, (7 * d) % 64, 1 + d % 5));
+    end
+  endtask
+
+  // Offer every list once in every slice, each slice from its own start
+  task automatic sweep_lists();
+    bit done;
+    longint start;
+    for (int i = 0; i < 256; i++) begin
+      egr_pick[i] = i;
+    end
+    egr_pick_size = 256;
+    egr_in_order = 1;
+    for (int s = 0; s < 8; s++) begin
+      egr_position[s] = 32 * s;
+      egress(s, -1, 100);
+    end
+    start = edge_no;
+    do begin
+      wait_cycles(50);
+      done = 1;
+      for (int s = 0; s < 8; s++) begin
+        if (egr_position[s] < 32 * s + 256) begin
+          done = 0;
+        end
+      end
+    end while (!done && edge_no - start < 6000);
+    if (!done) begin
+      fail("bench: the list sweep did not finish");
+    end
+    drain();
+    egr_in_order = 0;
+  endtask
+
+  task automatic egress_shapes();
+    egr_hash_mode = 1;
+    setup_members();
+    for (int set = 0; set < 2; set++) begin
+      $display("list set %0d, edge %0d", set, edge_no);
+      for (int list = 0; list < 256; list++) begin
+        write_list(list, shape_bitmap(set, list));
+      end
+      $display("sweep of list set %0d, edge %0d", set, edge_no);
+      sweep_lists();
+    end
+
+    // Random lists back to back, dense ones among them
+    $display("random lists, edge %0d", edge_no);
+    for (int s = 0; s < 8; s++) begin
+      egress(s, -1, 100);
+    end
+    wait_cycles(600);
+    drain();
+    $display("%0d descriptors, %0d copies", total_egress, total_copies);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Activity groups, part of migrate: migrations over every activity
+  // group and bank
+  // ------------------------------------------------------------------
+
+  // Activity group g holds a busy bucket, which every slice looks up, and an
+  // idle one, which nothing looks up. The busy buckets of one class of groups
+  // share their offset in the group with the idle buckets of the next class,
+  // so a QUERY of an idle bucket names the bit of a busy bucket elsewhere.
+  function automatic int group_offset(int g, bit idle);
+    case ((g + (idle ? 1 : 0)) % 4)
+      0: return 4;
+      1: return 9;
+      2: return 14;
+      default: return 19;
+    endcase
+  endfunction
+
+  function automatic int busy_bucket(int g);
+    return 32 * g + group_offset(g, 0);
+  endfunction
+
+  function automatic int idle_bucket(int g);
+    return 32 * g + group_offset(g, 1);
+  endfunction
+
+  // Poll SEQ_STATUS until every entry left is stalled
+  task automatic wait_round_end(input longint limit, output int staged_count, output int stalled_count,
+                                output longint seen_edge);
+    int running;
+    longint start;
+    start = edge_no;
+    forever begin
+      read_seq_status(running, staged_count, stalled_count, seen_edge);
+      if (staged_count == stalled_count) begin
+        return;
+      end
+      if (edge_no - start > limit) begin
+        fail($sformatf("entries still in the rounds after %0d cycles: %0d staged, %0d stalled", limit,
+                       staged_count, stalled_count));
+        return;
+      end
+      wait_cycles(20);
+    end
+  endtask
+
+  // STALLED names one of the stalled buckets
+  task automatic expect_stalled_among(input int first_group, input int last_group);
+    logic [31:0] data;
+    bit found;
+    reg_read(A_STALLED, OKAY, data);
+    found = 0;
+    for (int g = first_group; g <= last_group; g++) begin
+      if (data == (32'h8000_0000 | 32'(busy_bucket(g)))) begin
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("STALLED reads %08h, expected a busy bucket of groups %0d to %0d", data, first_group,
+                     last_group));
+    end
+  endtask
+
+  task automatic activity_groups();
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    int b;
+
+    // Start from an empty staging file, a stopped sequencer and clear status
+    core_reset(10);
+    axi_reset(4);
+    wait_link();
+    reg_expect(A_SEQ_STATUS, 32'd0);
+
+    // Busy buckets behind groups 0 to 31, idle ones behind groups 32 to 63
+    for (int g = 0; g < 32; g++) begin
+      write_bucket(busy_bucket(g), g, 0, 0);
+      write_bucket(idle_bucket(g), (g + 8) % 64, 0, 0);
+      write_group(g, busy_bucket(g), 0, 2);
+      write_group(32 + g, idle_bucket(g), 0, 2);
+    end
+    reg_write(A_AGE, 32'd128, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd1, OKAY);
+    reg_write(A_IRQ_ENABLE, 32'h1, OKAY);
+
+    // One round of 64 entries. The idle ones are pushed first, so their
+    // QUERYs come before the CLEARs of the busy ones. The lookups start
+    // before the arming writes and run through the aging wait.
+    $display("one round over every activity group, edge %0d", edge_no);
+    for (int g = 0; g < 32; g++) begin
+      push(idle_bucket(g), (g + 8) % 64, (g + 24) % 64);
+    end
+    for (int g = 0; g < 32; g++) begin
+      push(busy_bucket(g), g, g + 32);
+    end
+    reg_expect(A_SEQ_STATUS, 32'h0000_4000);
+    ing_pick_size = 128;
+    for (int i = 0; i < 128; i++) begin
+      ing_pick[i] = i % 32;
+    end
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, -1, 100);
+    end
+    start_sequencer();
+    $display("sequencer started, edge %0d", edge_no);
+    wait_round_end(3000, staged_count, stalled_count, seen_edge);
+    $display("round over, edge %0d", edge_no);
+    if (staged_count != 32 || stalled_count != 32) begin
+      fail($sformatf("after one round %0d staged and %0d stalled, expected the 32 busy buckets", staged_count,
+                     stalled_count));
+    end
+    for (int g = 0; g < 32; g++) begin
+      b = idle_bucket(g);
+      set_must(TBUCKET, b, stage_commit_version[b], seen_edge);
+      staged[b] = 0;
+      stage_armed[b] = 0;
+    end
+    lag_model::irq_status = 4'h9;
+    wait_cycles(150);
+    reg_expect(A_SEQ_STATUS, 32'h0020_2001);
+    expect_stalled_among(0, 31);
+    check_ecc_registers();
+    expect_irq(1'b1, IRQ_LAG, "STALL");
+
+    // Cancel the entries of groups 0 to 7 while lookups go on, then write
+    // their buckets directly. The writes land although the bits are set.
+    $display("cancel under traffic and write directly, edge %0d", edge_no);
+    for (int i = 0; i < 128; i++) begin
+      ing_pick[i] = i % 8;
+    end
+    for (int g = 0; g < 8; g++) begin
+      cancel(busy_bucket(g), OKAY);
+      write_bucket(busy_bucket(g), g + 16, 0, 0);
+    end
+    reg_expect(A_SEQ_STATUS, 32'h0018_1801);
+    expect_stalled_among(8, 31);
+    cancel(busy_bucket(0), SLVERR);
+    resume(busy_bucket(1), SLVERR);
+
+    // The rest return to the rounds with two rounds allowed: the first finds
+    // the bits of the lookups made after the stall and clears them, and the
+    // second commits
+    $display("resume after the lookups stopped, edge %0d", edge_no);
+    reg_write(A_MAX_ROUNDS, 32'd2, OKAY);
+    start_sequencer();
+    for (int g = 8; g < 32; g++) begin
+      resume(busy_bucket(g), OKAY);
+    end
+    wait_round_end(4000, staged_count, stalled_count, seen_edge);
+    if (staged_count != 0) begin
+      fail($sformatf("resumed entries stalled again: %0d staged, %0d stalled", staged_count, stalled_count));
+    end
+    entries_freed(seen_edge);
+    wait_cycles(150);
+    reg_expect(A_SEQ_STATUS, 32'h0000_0001);
+    reg_expect(A_STALLED, 32'd0);
+    check_ecc_registers();
+
+    // Every slice looks up every bucket
+    for (int i = 0; i < 128; i++) begin
+      ing_pick[i] = i % 64;
+    end
+    wait_cycles(300);
+
+    // Move the busy buckets again with no lookup of them. Each arming write
+    // clears the bits that the earlier traffic left.
+    $display("migrations without lookups, edge %0d", edge_no);
+    drain();
+    reg_write(A_MAX_ROUNDS, 32'd1, OKAY);
+    start_sequencer();
+    for (int g = 0; g < 32; g++) begin
+      b = busy_bucket(g);
+      push(b, current_dest(b), (g + 48) % 64);
+    end
+    wait_round_end(3000, staged_count, stalled_count, seen_edge);
+    if (staged_count != 0) begin
+      fail($sformatf("buckets with no lookup stalled: %0d staged, %0d stalled", staged_count, stalled_count));
+    end
+    entries_freed(seen_edge);
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, -1, 100);
+    end
+    wait_cycles(300);
+    drain();
+    reg_expect(A_SEQ_STATUS, 32'h0000_0001);
+    reg_expect(A_STALLED, 32'd0);
+    check_ecc_registers();
   endtask
 
   // ------------------------------------------------------------------
