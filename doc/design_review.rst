@@ -34,9 +34,9 @@ case. Where that run does not exist yet, the row says so.
      - Either reset clears both ends of every handshake, each synchronized in
        its own domain. A core-bound access completes with SLVERR while either
        end is in reset.
-     - ``test=resets``, with each reset alone in mid-traffic after odd and
-       even request histories, and an access in the first cycle after each
-       reset
+     - ``test=core_reset`` and ``test=axi_reset``, with each reset alone in
+       mid-traffic and mid-migration after odd and even command histories, and
+       an access in the first cycle after each reset
    * - DR-2
      - In revision B a COMMIT lands in slices 1 to 7 and is suppressed in
        slice 0. Every later lookup of the now stable bucket in slices 1 to 7
@@ -44,8 +44,8 @@ case. Where that run does not exist yet, the row says so.
        stalls with the bucket split.
      - Serious
      - Only a lookup that read the bucket as migrating counts as a match.
-     - Pipeline model in ``make model``. ``test=erratum`` on revision B, with
-       a heavy flow on a bucket that is stable in some slices.
+     - Pipeline model in ``make model`` (run R05). The revision B testbench
+       case is not yet covered, because revision B is not built.
    * - DR-3
      - A lookup reads the bucket at the write edge of a COMMIT whose write is
        suppressed, but the bypass forwards the new slot. That lookup takes the
@@ -53,9 +53,9 @@ case. Where that run does not exist yet, the row says so.
      - Serious
      - The bypass hit comes from the final write enable, and the revision B
        gate sits upstream of that one net.
-     - Pipeline model in ``make model``. ``test=collisions`` in both
-       revisions, with a COMMIT meeting a lookup of its bucket at the write
-       edge and one edge later.
+     - Pipeline model in ``make model`` (run R05). ``test=erratum`` in
+       revision A replays a COMMIT against lookups of its bucket at every
+       offset around its write edge. Revision B is not built yet.
    * - DR-4
      - A bucket is committed in slices 0 to 6 and still migrating in slice 7.
        A new push arms it again everywhere and sends slices 0 to 6 back to the
@@ -67,9 +67,9 @@ case. Where that run does not exist yet, the row says so.
        resumed or cancelled, never armed again. The interface specification
        states that packet order is not kept across a core reset and how the
        tables are restored.
-     - ``test=migration``, with a push and a direct write to a staged bucket
+     - ``test=migrate``, with a push and a direct write to a staged bucket
        and an entry that reaches MAX_ROUNDS and is resumed. Message model in
-       ``make model``.
+       ``make model`` (run R05).
    * - DR-5
      - ``ing_ready`` shares its reset with I0, so it is still high in the
        cycle the reset arrives and a descriptor is taken and dropped.
@@ -77,8 +77,8 @@ case. Where that run does not exist yet, the row says so.
      - Serious
      - Each ready takes the reset one cycle ahead of its logic and stays low
        throughout the reset.
-     - ``test=resets``, with both ports offering a transfer in every cycle
-       and one in the first cycle after the reset ends
+     - ``test=core_reset``, with both ports offering a transfer in every
+       cycle and one in the first cycle after the reset ends
    * - DR-6
      - With ``BUCKETS`` at 1,536, base 1,400 and size 200 reach bucket 1,599,
        which indexes a fourth slot and an activity bit that do not exist. At
@@ -88,8 +88,8 @@ case. Where that run does not exist yet, the row says so.
        size 0 and a disabled group with ``res_error``, destination 0 and no
        activity. The top refuses pushes and bucket writes at or above
        ``BUCKETS`` and member counts above 10.
-     - ``test=ranges`` at the range edges, and the four-state reset
-       simulation
+     - ``test=edges`` at the range edges, and the four-state reset
+       simulation (``make reset-x``)
    * - DR-7
      - The macros alone draw at least 31 mW a slice, about 2 W/mm2 over the
        die before the logic. A point-feed grid figure of 2.7% at 1.6 W/mm2 for
@@ -116,8 +116,9 @@ case. Where that run does not exist yet, the row says so.
      - The top logic moves to a north strip, every slice has its control pins
        on its north edge in one orientation, and every gap between slices is a
        plain channel of at most 12 um.
-     - Not yet covered. The floorplan check of channel widths and pin sides
-       needs the top's first floorplan run.
+     - ``scripts/check_top_floorplan.tcl`` on the placed top (run R07):
+       slices in one orientation, channels of 5.4 and 10.8 um, plain channels
+       and pin sides.
    * - DR-10
      - Every macro input needs 50 ps of hold against about 33 ps of
        clock-to-output at FF. Each of about 1,200 inputs a slice then needs
@@ -136,8 +137,9 @@ case. Where that run does not exist yet, the row says so.
      - Minor
      - ``scan_en`` goes unregistered into the slice. The flow's constraints
        leave it free, and the sign-off modes hold it by case analysis.
-     - Not yet covered. The shift-mode timing and the scan shift simulation
-       through every chain need the scan-stitched netlists.
+     - The scan shift simulation (``make scan-shift-slice``) passes through
+       the four chains of the placed slice. Shift-mode timing after the clock
+       tree and the top's chains are not yet covered.
    * - L-2
      - Activity flops behind closed clock gates miss a synchronous reset. A
        set and a clear at the same edge could lose the set. An uncorrectable
@@ -146,7 +148,9 @@ case. Where that run does not exist yet, the row says so.
      - Minor
      - The gates open during reset, a set wins over a clear, and an
        uncorrectable error on a migrating bucket sets the bit.
-     - ``test=resets``, ``test=collisions`` and ``test=ecc``
+     - ``test=core_reset``, ``test=migrate`` and ``test=ecc``. The set and
+       clear at one edge is not visible at the ports and is checked in the
+       pipeline model (run R05).
    * - L-3
      - A bypass that forwarded the clean write data would hide an injected
        error from a lookup at the write edge only.
@@ -181,8 +185,8 @@ case. Where that run does not exist yet, the row says so.
      - Minor
      - The outline is sized again after ``BUCKETS`` is chosen and after the
        scan swap, and utilization counts taps.
-     - Not yet covered. The floorplan check in CI reads the first placed
-       slice, which is not recorded in runs/ yet.
+     - Runs R01 and R02, and the floorplan check in CI (run R04), which
+       measures the starting utilization with taps after the scan swap.
    * - L-8
      - The farthest slice clock pin is about 470 um from the clock pin, which
        leaves little of the 240 ps that the top's tree may take.
@@ -199,8 +203,8 @@ case. Where that run does not exist yet, the row says so.
      - CANCEL is accepted only while no slice has committed the entry, and it
        writes {cur = cur, next = cur, state = stable} first if the entry was
        armed. Otherwise it completes with SLVERR and only RESUME is accepted.
-     - ``test=migration``, with a CANCEL before and after a partial commit.
-       Message model in ``make model``.
+     - ``test=erratum`` and ``test=migrate``, with a CANCEL before and after
+       a partial commit. Message model in ``make model`` (run R05).
    * - SR-2
      - A core reset clears the two ends of the command handshake at
        different times. The core end can see a stale request as new and
@@ -211,8 +215,9 @@ case. Where that run does not exist yet, the row says so.
        acknowledge only once the AXI end is down, and comes up only after the
        AXI end has cleared its request. A reset shorter than the other
        domain's cycle is stretched.
-     - ``test=resets``, with core resets of one cycle and longer during a
-       pending command
+     - ``test=core_reset``, with core resets of 1, 2, 3 and 120 cycles after
+       odd and even command histories, the long one during a pending table
+       write
    * - SR-3
      - An AXI reset during the aging wait returns AGE_INTERVAL to its default
        or lets the wait end early, so a bucket could commit before its traffic
@@ -221,8 +226,8 @@ case. Where that run does not exist yet, the row says so.
      - START copies AGE_INTERVAL into the core domain. After an AXI reset no
        QUERY or COMMIT is issued until a new START, which begins with a full
        aging wait.
-     - ``test=resets``, with an AXI reset during the aging wait. Message
-       model in ``make model``.
+     - ``test=axi_reset``, with an AXI reset during a long aging wait.
+       Message model in ``make model`` (run R05).
 
 Two points were left to the interface specification. An empty bitmap is
 dropped with nothing reported at the ports. The window of the revision B

@@ -52,11 +52,12 @@ because results have no backpressure.
    * - I3
      - a+3
      - Scaling multiply hash[31:0] x size[10:0]. The eleven partial-product
-       rows are reduced to carry-save form.
+       rows and base, placed above bit 32 as one more row, are reduced to
+       carry-save form.
    * - I4
      - a+4
-     - Final add, bucket = base + floor(hash x size / 2^32), or base in direct
-       mode. A bucket at or above ``BUCKETS``, a hashed group of size 0 or a
+     - Final carry-propagate add, which gives bucket = base + floor(hash x
+       size / 2^32), or base in direct mode, where size counts as 0. A bucket at or above ``BUCKETS``, a hashed group of size 0 or a
        disabled group marks the lookup as an error.
    * - I5
      - a+5
@@ -824,26 +825,40 @@ decides the pad pitch and strap widths.
 Status of the figures
 ---------------------
 
-Every figure above is an estimate from the plan until the run named here
-replaces it with a measured one, recorded in runs/.
+Every figure above is an estimate from the plan. The table gives the measured
+figure where a run recorded in runs/ has replaced it, and otherwise the run that
+will.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 33 33
 
    * - Figure
-     - Confirmed by
-   * - Cell count, average cell area, outline and utilization
-     - First synthesis and placement of the slice
+     - Measured
+     - Run
+   * - Cells and outline of the slice
+     - 21,453 cells synthesized, 21,931 placed, outline 86.02 x 123.66 um,
+       aspect 1.44, 51.9% starting utilization
+     - R01, R02
+   * - Die of the top
+     - 362.448 x 287.280 um, channels 5.4 um vertical and 10.8 um in the row
+     - R03, R07
+   * - Bucket read and find-first-set margins
+     - At least 175 ps on internal paths of the placed slice (ideal clocks)
+     - R02
+   * - Throughput of one result and one copy per slice per cycle
+     - 1.0 and 1.0 in the testbench's workload run
+     - R06
    * - Hold buffers at the macros
-     - First placed and clock-tree runs of the slice
+     - Not yet measured. Before the clock tree, hold misses by up to 11 ps
+       at the macros.
+     - R02, then the clock-tree run of the slice
    * - Insertion delay and skew
+     - Not yet measured
      - Clock-tree runs of both levels
    * - Slice port budgets
+     - Not yet measured
      - Flat timing of the routed block
-   * - Bucket read and find-first-set margins
-     - Placed timing of the slice
    * - Power and IR drop
+     - Not yet measured
      - Workload power and the IR run of each level
-   * - Throughput of one result and one copy per slice per cycle
-     - The testbench's workload run
