@@ -17,10 +17,15 @@ of four.
 
 ## Status
 
-The figures below come from commit `2f881bb` and the runs named in the table.
-Revision A is taken through global placement at both levels. Nothing is
-routed, so the block is **not signed off**. The clock trees, routing, GDS, the
-sign-off runs after placement, the hand-off views and revision B are open.
+Revision A is taken through global placement at both levels, and the slice's
+clock tree and routing are under way. Nothing is signed off: the block is
+**not signed off**. Open are the routed databases and GDS of both levels, the
+top's clock tree and scan, the sign-off runs after placement, the IR analysis,
+the hand-off views and revision B. What is closed: the specification, the
+protocol models, the RTL of both levels, the testbench with its workload
+figures, coverage and mutant bars, and the placed designs with their floorplan
+checks. The figures below come from the runs named in the table, on commits
+`2f881bb` to `7967d93`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,21 +36,23 @@ sign-off runs after placement, the hand-off views and revision B are open.
 | Slice starting utilization | 52% | 51.9% | R02 |
 | Slice aspect | at most 1.5:1 | 1.44 (86.02 x 123.66 um outline) | R02 |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -50 ps | +51.9 ps, TNS 0 | R02 |
-| Top setup at placement, functional mode | met | +0.1 ps, TNS 0 | R03 |
-| Channels between slices | at most 12 um, plain | 5.4 um vertical, 10.8 um row | R03 |
-| Slice routing layers | M1 to M5 | M5 in the flow settings, pins on M5 | R04 |
+| Top setup at placement, functional mode | met | -179.1 ps on five scan outputs, TNS -1,295 ps | R07 |
+| Channels between slices | at most 12 um, plain | 5.4 um vertical, 10.8 um row, no logic cells | R07 |
+| Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | R04, R07 |
 | SLVT share | at most 32% | 0% in the slice, 2.1% at the top | R02, R03 |
-| Ingress latency | at most 10 cycles | 8 cycles | testbench, all runs |
-| Lookup rate per slice | at least 0.99 | 1.0 | testbench, `+test=workload` |
-| Copy rate per slice | at least 0.99 | 1.0 | testbench, `+test=workload` |
-| Line and branch coverage | 90% | passed | R06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | see R06 | R06 |
+| Ingress latency | at most 10 cycles | 8 cycles | R06 |
+| Lookup rate per slice | at least 0.99 | 1.0 | R06 |
+| Copy rate per slice | at least 0.99 | 1.0 | R06 |
+| Line and branch coverage | 90% | 98.9% lines, 98.3% branches (top) | R06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, slice 28 and 19 | R06 |
 | Core clock 1.0 GHz at SS with hold at FF | met after routing | not yet routed | |
-| Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | no clock tree yet | |
+| Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | no measured tree yet | |
 | Static IR drop | 0.6% slice, 1.4% top | not yet analysed | |
 
 The slice's drop estimate of 0.48% in R02 rests on an assumed activity and the
-typical-only macro model, and no sign-off IR run exists yet.
+typical-only macro model, and no sign-off IR run exists yet. The own scan shift
+simulation passes on the four chains of the placed slice and fails on the top,
+whose flops are not yet scan flops (listed in `signoff/pending`).
 
 ## Tools
 
@@ -62,6 +69,9 @@ Debian package `rumur`.
 | `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
 | `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
 | `make check-floorplan` | Holds the placed slice to its floorplan and scan targets |
+| `make check-top-floorplan` | Holds the placed top to its arrangement, channel and pin-side targets |
+| `make scan-shift` | Shifts a pattern through every scan chain of the latest netlists |
+| `make reset-x` | Four-state reset simulation of both levels in Icarus |
 | `make model` | Runs the Murphi models of the migration protocol (outside CI) |
 | `make images` | Copies the layout pictures into `doc/images` |
 
