@@ -752,8 +752,9 @@ migration protocol check (see the protocol models document):
   begins with a full aging wait. It never joins the round in progress.
 * The sequencer stops only when no QUERY or COMMIT reply is outstanding, so an
   entry's commit mask is complete before a CANCEL is judged.
-* A round cut by a stop is not counted and issues no CLEAR. Activity set during
-  the stop can cost one extra round.
+* A round cut by a stop is not counted and issues no CLEAR. Activity bits set
+  in that round or during the stop stay set, so they can cost the first round
+  after the START.
 * A START issued while a stop is pending takes effect after the stop.
 
 A slice that has committed a bucket holds it stable, and a stable bucket never

@@ -1584,6 +1584,8 @@ module lag_top_tb;
     end
   endtask
 
+  longint start_issue_edge;
+
   task automatic do_start_sequencer(input int expect_resp = OKAY);
     int resp;
     longint issue;
@@ -1593,6 +1595,7 @@ module lag_top_tb;
       issue_action = ACT_START;
     end
     do_command(OP_START, 0, shadow_data0, shadow_data1, 0, link_expect(expect_resp), resp, issue, response, maybe);
+    start_issue_edge = issue;
   endtask
 
   task automatic do_resume(input int bucket, input int expect_resp);
@@ -1835,6 +1838,28 @@ module lag_top_tb;
     ingress(s, group, 100, edge_no + 2, edge_no + 2 + count);
     wait_cycles(count + 2);
     ing_enable[s] = 0;
+  endtask
+
+  // Look a group up once in every slice. probe_dest[s] is the destination
+  // of slice s, or -1 for an error or a missing result.
+  int probe_dest [8];
+
+  task automatic probe_all(input int group);
+    longint from;
+    clear_seen();
+    record_results = 1;
+    from = edge_no + 2;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, group, 100, from, from + 1);
+    end
+    wait_cycles(16);
+    record_results = 0;
+    for (int s = 0; s < 8; s++) begin
+      probe_dest[s] = -1;
+      if (seen_count[s] > 0 && seen_accept[s][seen_count[s] - 1] >= from && !seen_error[s][seen_count[s] - 1]) begin
+        probe_dest[s] = int'(seen_dest[s][seen_count[s] - 1]);
+      end
+    end
   endtask
 
   task automatic clear_seen();
@@ -2420,6 +2445,7 @@ module lag_top_tb;
     core_read_count = 0;
     seq_running = 0;
     done_latency = 0;
+    start_issue_edge = 0;
     core_age = 64'h1000;
     for (int b = 0; b < BUCKETS; b++) begin
       staged[b] = 0;

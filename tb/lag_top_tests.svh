@@ -309,6 +309,129 @@
     wait_cycles(100);
   endtask
 
+  // One-cycle core resets after an odd number of commands, one while a table
+  // write is in flight and one with the handshake idle. The write must run at
+  // most once, exactly once when answered OKAY, and nothing may run again
+  // after the reset, not even over a later direct write of the same entry.
+  localparam int PULSE_BUCKET = 910;
+  localparam int PULSE_GROUP = 61;
+  localparam int SPARE_BUCKET = 911;
+  localparam int SPARE_GROUP = 62;
+
+  int pulse_outcome [4];
+
+  // All slices return one destination, or fail
+  task automatic expect_probe(input int group, input int dest, input string why);
+    probe_all(group);
+    for (int s = 0; s < 8; s++) begin
+      if (probe_dest[s] != dest) begin
+        fail($sformatf("slice %0d returns %0d for group %0d, expected %0d (%s)", s, probe_dest[s], group, dest,
+                       why));
+      end
+    end
+  endtask
+
+  task automatic core_pulse_case(input bit pending, input int offset);
+    int resp;
+    int old_dest;
+    int new_dest;
+    int direct_dest;
+    int spare_dest;
+    bit executed;
+    bit mixed;
+    longint response_edge;
+    old_dest = current_dest(PULSE_BUCKET);
+    new_dest = (old_dest + 21) % 64;
+    direct_dest = (old_dest + 43) % 64;
+    spare_dest = current_dest(SPARE_BUCKET);
+    traffic_all(100, 100);
+    resp = OKAY;
+    response_edge = 0;
+    if (pending) begin
+      $display("one-cycle core reset %0d cycles into a table write after an odd number of commands, edge %0d",
+               offset, edge_no);
+      pad_history(1, core_read_count % 2);
+      fork
+        begin
+          write_bucket(PULSE_BUCKET, new_dest, 0, 0, 0, ANY);
+          resp = served_resp;
+          response_edge = served_response;
+        end
+        begin
+          wait (cmd_in_flight);
+          wait_cycles(offset);
+          core_reset(1);
+        end
+      join
+    end else begin
+      $display("one-cycle core reset with the handshake idle after an odd number of commands, edge %0d", edge_no);
+      pad_history(0, core_read_count % 2);
+      write_bucket(PULSE_BUCKET, new_dest, 0, 0);
+      if (cmd_count % 2 != 1) begin
+        fail("bench: command count not odd before the idle reset");
+      end
+      wait_cycles(30);
+      core_reset(1);
+    end
+    cmd_count = 0;
+    core_read_count = 0;
+    wait_link();
+    check_core_cleared();
+
+    // The write ran once or, when refused, at most once
+    probe_all(PULSE_GROUP);
+    executed = (probe_dest[0] == new_dest);
+    mixed = 0;
+    for (int s = 0; s < 8; s++) begin
+      if ((probe_dest[s] == new_dest) != executed || (!executed && probe_dest[s] != old_dest)) begin
+        mixed = 1;
+      end
+    end
+    if (mixed) begin
+      fail($sformatf("bucket %0d: slices disagree after the reset: %0d %0d %0d %0d %0d %0d %0d %0d", PULSE_BUCKET,
+                     probe_dest[0], probe_dest[1], probe_dest[2], probe_dest[3], probe_dest[4], probe_dest[5],
+                     probe_dest[6], probe_dest[7]));
+    end
+    if (resp == OKAY && !executed) begin
+      fail($sformatf("table write answered OKAY but not executed (bucket %0d returns %0d)", PULSE_BUCKET,
+                     probe_dest[0]));
+    end
+    if (pending) begin
+      pulse_outcome[(resp == OKAY ? 2 : 0) + (executed ? 1 : 0)]++;
+    end
+    expect_probe(SPARE_GROUP, spare_dest, "no command invented");
+
+    // A direct write of the entry stays, so nothing is replayed over it
+    traffic_all(100, 100);
+    write_bucket(PULSE_BUCKET, direct_dest, 0, 0);
+    wait_cycles(200);
+    expect_probe(PULSE_GROUP, direct_dest, "no command replayed");
+    expect_probe(SPARE_GROUP, spare_dest, "no command invented");
+    if (pending) begin
+      $display("write in flight: response %s at edge %0d, reset at edge %0d, executed %0d, direct write kept",
+               resp == OKAY ? "OKAY" : "SLVERR", response_edge, core_low_edge, executed);
+    end else begin
+      $display("write answered before the reset at edge %0d: executed %0d, direct write kept", core_low_edge,
+               executed);
+    end
+  endtask
+
+  task automatic core_pulse_cases();
+    write_bucket(PULSE_BUCKET, 5, 0, 0);
+    write_bucket(SPARE_BUCKET, 6, 0, 0);
+    write_group(PULSE_GROUP, PULSE_BUCKET, 0, 2);
+    write_group(SPARE_GROUP, SPARE_BUCKET, 0, 2);
+    for (int i = 0; i < 4; i++) begin
+      pulse_outcome[i] = 0;
+    end
+    for (int offset = 4; offset <= 19; offset += 3) begin
+      core_pulse_case(1, offset);
+    end
+    core_pulse_case(0, 0);
+    $display("one-cycle resets on a pending write: SLVERR not executed %0d, SLVERR executed %0d, OKAY executed %0d",
+             pulse_outcome[0], pulse_outcome[1], pulse_outcome[3]);
+  endtask
+
   task automatic test_core_reset();
     int reset_lengths [4];
     reset_lengths = '{120, 2, 1, 3};
@@ -323,6 +446,7 @@
     start_sequencer();
     push_batch(11, 4);
     wait_migrations(3000);
+    core_pulse_cases();
     drain();
   endtask
 
@@ -420,6 +544,135 @@
     wait_cycles(50);
   endtask
 
+  // AXI reset in the middle of a long aging wait. The lookups early in the
+  // wait leave the activity bits set, so the first round after the restart
+  // fails and the commit is expected one round later.
+  localparam int AGING_BUCKET = 912;
+  localparam int AGING_GROUP = 60;
+  localparam longint AGING_INTERVAL = 2000;
+
+  task automatic axi_reset_in_aging();
+    int a;
+    int b;
+    int running;
+    int staged_count;
+    int stalled_count;
+    int results;
+    longint seen_edge;
+    longint start_edge;
+    longint restart_edge;
+    longint freed_edge;
+    longint from_edge;
+    $display("AXI reset in an aging wait of %0d cycles, edge %0d", AGING_INTERVAL, edge_no);
+    axi_reset(3);
+    wait_link();
+    write_bucket(AGING_BUCKET, 7, 0, 0);
+    write_group(AGING_GROUP, AGING_BUCKET, 0, 2);
+    a = current_dest(AGING_BUCKET);
+    b = (a + 30) % 64;
+    reg_write(A_AGE, 32'(AGING_INTERVAL), OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    push(AGING_BUCKET, a, b);
+    start_sequencer();
+    start_edge = start_issue_edge;
+
+    // Look the bucket up in every slice for the first 300 cycles of the wait
+    clear_seen();
+    record_results = 1;
+    from_edge = edge_no + 2;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, AGING_GROUP, 100, from_edge, start_edge + 300);
+    end
+    wait_until(start_edge + 320);
+    record_results = 0;
+    results = 0;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, -1, 100);
+      for (int i = 0; i < seen_count[s]; i++) begin
+        if (seen_accept[s][i] < from_edge) begin
+          continue;
+        end
+        results++;
+        if (int'(seen_dest[s][i]) != a) begin
+          fail($sformatf("slice %0d returned %0d for bucket %0d in its first aging wait", s, seen_dest[s][i],
+                         AGING_BUCKET));
+        end
+      end
+    end
+    $display("%0d lookups of bucket %0d returned the old destination %0d before edge %0d", results,
+             AGING_BUCKET, a, start_edge + 300);
+
+    // Reset the AXI side alone halfway through the wait
+    wait_until(start_edge + AGING_INTERVAL / 2);
+    axi_reset(4);
+    $display("AXI reset at edge %0d, %0d cycles into the wait", axi_low_edge, axi_low_edge - start_edge);
+    wait_link();
+    reg_write(A_AGE, 32'(AGING_INTERVAL), OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd255, OKAY);
+    start_sequencer();
+    restart_edge = start_issue_edge;
+
+    // Keep looking it up until shortly before the first QUERY can be due.
+    // The bits are set already, so these lookups cost no extra round.
+    clear_seen();
+    record_results = 1;
+    from_edge = edge_no + 2;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, AGING_GROUP, 100, from_edge, restart_edge + AGING_INTERVAL - 100);
+    end
+    wait_until(restart_edge + AGING_INTERVAL - 80);
+    record_results = 0;
+    results = 0;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, -1, 100);
+      for (int i = 0; i < seen_count[s]; i++) begin
+        if (seen_accept[s][i] < from_edge) begin
+          continue;
+        end
+        results++;
+        if (int'(seen_dest[s][i]) != a) begin
+          fail($sformatf("slice %0d returned %0d for bucket %0d, accepted %0d cycles after the START that followed the AXI reset",
+                         s, seen_dest[s][i], AGING_BUCKET, seen_accept[s][i] - restart_edge));
+        end
+      end
+    end
+    $display("%0d lookups up to %0d cycles after the restart returned the old destination", results,
+             AGING_INTERVAL - 100);
+
+    // Poll SEQ_STATUS until the entry is freed
+    forever begin
+      read_seq_status(running, staged_count, stalled_count, seen_edge);
+      if (staged_count == 0) begin
+        break;
+      end
+      if (seen_edge > restart_edge + 2 * AGING_INTERVAL + 800) begin
+        fail($sformatf("bucket %0d not migrated within two rounds, %0d cycles after the restart", AGING_BUCKET,
+                       seen_edge - restart_edge));
+        return;
+      end
+      wait_cycles(20);
+    end
+    freed_edge = seen_edge;
+    if (freed_edge < restart_edge + AGING_INTERVAL) begin
+      fail($sformatf("bucket %0d freed %0d cycles after the START that followed the AXI reset, before the aging interval",
+                     AGING_BUCKET, freed_edge - restart_edge));
+    end
+    entries_freed(seen_edge);
+    do_wait_done(seen_edge);
+
+    // Every slice now returns the new destination
+    probe_all(AGING_GROUP);
+    for (int s = 0; s < 8; s++) begin
+      if (probe_dest[s] != b) begin
+        fail($sformatf("slice %0d returns %0d for bucket %0d after the migration, expected %0d", s,
+                       probe_dest[s], AGING_BUCKET, b));
+      end
+      ingress(s, -1, 100);
+    end
+    $display("bucket %0d freed %0d cycles after the restart (interval %0d), every slice returns %0d",
+             AGING_BUCKET, freed_edge - restart_edge, AGING_INTERVAL, b);
+  endtask
+
   task automatic test_axi_reset();
     power_on_reset();
     setup_base();
@@ -435,6 +688,7 @@
     for (int i = 0; i < 2; i++) begin
       axi_reset_case(1 - i, i == 1);
     end
+    axi_reset_in_aging();
     drain();
   endtask
 
@@ -1178,8 +1432,34 @@
       expect_irq(1'b1, IRQ_LAG, "STALL");
       if (zone == 1) begin
         cancel(TRIAL_BUCKET, OKAY);
+
+        // No slice had committed, so every slice keeps the old destination
+        probe_all(TRIAL_GROUP);
+        for (int s = 0; s < 8; s++) begin
+          if (probe_dest[s] != a) begin
+            fail($sformatf("trial %0d: slice %0d returns %0d after an accepted CANCEL, expected the old %0d",
+                           offset, s, probe_dest[s], a));
+          end
+        end
+        expect_seq(0, 0);
+        $display("trial offset %0d: CANCEL of the stalled entry accepted, every slice returns the old destination %0d",
+                 offset, a);
       end else begin
         cancel(TRIAL_BUCKET, SLVERR);
+
+        // The refused CANCEL changed nothing: the entry stays stalled, and
+        // every slice keeps what the COMMIT left in it
+        expect_seq(1, 1);
+        reg_expect(A_STALLED, 32'h8000_0000 | 32'(TRIAL_BUCKET));
+        probe_all(TRIAL_GROUP);
+        for (int s = 0; s < 8; s++) begin
+          if (probe_dest[s] != ((s == TRIAL_SLICE) ? a : b)) begin
+            fail($sformatf("trial %0d: slice %0d returns %0d after a refused CANCEL, expected %0d", offset, s,
+                           probe_dest[s], (s == TRIAL_SLICE) ? a : b));
+          end
+        end
+        $display("trial offset %0d: CANCEL after %0d slices committed refused, slice %0d keeps %0d, the others %0d",
+                 offset, others_new, TRIAL_SLICE, a, b);
 
         // Slices that committed hold the bucket stable under traffic, so they
         // neither hold the entry back nor return to the old destination
@@ -1194,6 +1474,14 @@
         wait_migrations(2000);
         traffic_off();
         lookups(TRIAL_SLICE, TRIAL_GROUP, 2);
+        probe_all(TRIAL_GROUP);
+        for (int s = 0; s < 8; s++) begin
+          if (probe_dest[s] != b) begin
+            fail($sformatf("trial %0d: slice %0d returns %0d after RESUME completed the entry, expected %0d", offset,
+                           s, probe_dest[s], b));
+          end
+        end
+        $display("trial offset %0d: RESUME completed the entry, every slice returns %0d", offset, b);
       end
     end
     $display("trial offset %0d: zone %0d, %0d old results in the stream, %0d other slices committed", offset,
