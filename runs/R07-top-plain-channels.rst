@@ -33,13 +33,21 @@ script then moves them back beside their pins before repair.
      - -148.6 ps
      - -9,561 ps
      - +4.2 ps
-   * - blockage and port buffers moved back (this run)
+   * - blockage and port buffers moved back
      - 0
      - -179.1 ps
      - -1,295 ps
      - +4.6 ps
+   * - the same on the committed RTL of ``7967d93`` (this run)
+     - 0
+     - -183.8 ps
+     - -1,002 ps
+     - +7.1 ps
 
-In this run five paths fail, all from the ``scan_out`` pins of the south-row
+The first two rows of the blockage ran on a working tree that held part of the
+top's staging-read change. The last row is the same flow on the committed RTL
+(14,002 cells, 2,000 um2 after synthesis). In every run with the blockage,
+five paths fail, all from the ``scan_out`` pins of the south-row
 slices to the top's ``scan_out`` pins on the west edge, which functional mode
 holds to the 550 ps output budget::
 
@@ -48,6 +56,10 @@ holds to the 550 ps output budget::
    ...
    place5719/Y (BUFx12f_ASAP7_75t_SL)   598.1
    scan_out[28] (out)                   599.1   required 420.0, slack -179.1
+
+(from the second row). In the last row the five misses are -183.8 ps at
+``scan_out[28]``, and -128.5, -120.1, -117.4 and -110.1 ps at ``scan_out[29]``,
+``[24]``, ``[31]`` and ``[30]``.
 
 The route from slice 7's pins, at the east end of its north edge, to the west
 edge is about 330 um, and the slice's own clock-to-pin delay takes 165 ps of

@@ -75,9 +75,9 @@ setup uncertainty. Area is the standard-cell area without fill.
    * - `R07 <R07-top-plain-channels.rst>`_
      - top on the slice abstract
      - global placement
-     - -179.1
-     - -1,295
-     - +4.6 (ideal clocks)
+     - -183.8
+     - -1,002
+     - +7.1 (ideal clocks)
      - not run
      - not run
-     - 2,060 (synthesis)
+     - 2,000 (synthesis)

@@ -25,18 +25,18 @@ the hand-off views and revision B. What is closed: the specification, the
 protocol models, the RTL of both levels, the testbench with its workload
 figures, coverage and mutant bars, and the placed designs with their floorplan
 checks. The figures below come from the runs named in the table, on commits
-`2f881bb` to `7967d93`.
+`2f881bb` to `4700a3a`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice cells | about 22,000 | 21,453 synthesized, 21,931 placed | R01, R02 |
 | Buckets per slice | 768 to 1,536 | 1,024 | R01 |
-| Top cells | about 14,000 | 13,949 synthesized | R03 |
+| Top cells | about 14,000 | 14,002 synthesized | R07 |
 | Macros | 9 a slice, 72 in all | 9 a slice | R02 |
 | Slice starting utilization | 52% | 51.9% | R02 |
 | Slice aspect | at most 1.5:1 | 1.44 (86.02 x 123.66 um outline) | R02 |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -50 ps | +51.9 ps, TNS 0 | R02 |
-| Top setup at placement, functional mode | met | -179.1 ps on five scan outputs, TNS -1,295 ps | R07 |
+| Top setup at placement, functional mode | met | -183.8 ps on five scan outputs, TNS -1,002 ps | R07 |
 | Channels between slices | at most 12 um, plain | 5.4 um vertical, 10.8 um row, no logic cells | R07 |
 | Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | R04, R07 |
 | SLVT share | at most 32% | 0% in the slice, 2.1% at the top | R02, R03 |
