@@ -96,6 +96,37 @@ set strap_offset 1.35
 set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4
+set routing_adjustment 0.25
+set route_iterations 64
+
+# Fill. Plain fill cells only, because decap cells placed after routing can
+# break spacing to the wires. Each flavour needs its own, since the fill
+# takes the threshold implant of its neighbours.
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Placement
 set place_density 0.60
+
+# Clock tree. Clock nets route on M4 and M5 and are estimated with those
+# layers' values rather than the kit's default clock wire (51 ohm/um).
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layers {M4 M5}
+
+# Each macro's clock gates hang on the register tree through a buffer of
+# their own, at the point that clocks the macro this much ahead of the mean
+# flop arrival at the slow corner, so that the macros' 50 ps hold needs few
+# buffers
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 40
+set macro_clock_reach 60.0
+
+# Timing repair, in ps. Hold keeps a margin for the parasitics that routing
+# and extraction bring and for flat timing across the hierarchy.
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set slvt_limit 0.32

@@ -53,3 +53,51 @@ $(SLICE_DIR)/lag_slice_place.png: $(SLICE_DIR)/4_place.odb flow/slice_image.tcl
 
 slice-clean:
 	rm -rf $(SLICE_DIR)/1_synth.v $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.png $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+
+# Clock tree, routing and hand-off views
+
+ASAP7_DIR ?= /opt/orfs/flow/platforms/asap7
+ORFS_UTIL ?= /opt/orfs/flow/util
+SLICE_STAGE := $(SLICE_COMMON) flow/slice_reports.tcl $(SLICE_SDC_FILES)
+SLICE_CELL_GDS := $(foreach flavour,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-views
+
+slice-cts: $(SLICE_DIR)/5_cts.odb
+slice-grt: $(SLICE_DIR)/6_grt.odb
+slice-route: $(SLICE_DIR)/6_route.odb
+slice-final: $(SLICE_DIR)/6_final.gds
+slice-views: $(SLICE_VIEWS)
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/slice_cts.tcl $(SLICE_STAGE)
+	$(call run_stage,cts,$(OPENROAD) flow/slice_cts.tcl)
+	@cat $(SLICE_DIR)/reports/cts_summary.rpt
+
+$(SLICE_DIR)/6_grt.odb: $(SLICE_DIR)/5_cts.odb flow/slice_grt.tcl $(SLICE_STAGE)
+	$(call run_stage,grt,$(OPENROAD) flow/slice_grt.tcl)
+	@cat $(SLICE_DIR)/reports/grt_summary.rpt
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_grt.odb flow/slice_route.tcl $(SLICE_STAGE)
+	$(call run_stage,route,$(OPENROAD) flow/slice_route.tcl)
+	@cat $(SLICE_DIR)/reports/route_summary.rpt
+
+# Fill, then write the database, DEF, netlist, constraints and parasitics
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_route.odb flow/slice_finish.tcl $(SLICE_STAGE)
+	$(call run_stage,finish,$(OPENROAD) flow/slice_finish.tcl)
+	@cat $(SLICE_DIR)/reports/final_summary.rpt
+
+# Stream the GDS with the kit's layer map, keeping the cells as instances.
+# The register files have no layout in the kit, so they stay empty.
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz \
+	  -rd design_name=$(SLICE) -rd in_def=$(SLICE_DIR)/6_final.def -rd in_files="$(SLICE_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(ORFS_UTIL)/def2stream.py)
+
+# Layout view, and one timing view a corner, each in a session of its own
+$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/slice_views.tcl flow/settings.tcl
+	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/slice_views.tcl)
+
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb flow/slice_views.tcl flow/settings.tcl
+	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/slice_views.tcl)

@@ -81,3 +81,12 @@ setup uncertainty. Area is the standard-cell area without fill.
      - not run
      - not run
      - 2,000 (synthesis)
+   * - `R08 <R08-slice-route.rst>`_
+     - slice
+     - routed, GDS, sign-off timing
+     - +3.0
+     - 0
+     - +5.7
+     - 0
+     - 0 (router)
+     - 3,392

@@ -17,15 +17,15 @@ of four.
 
 ## Status
 
-Revision A is taken through global placement at both levels, and the slice's
-clock tree and routing are under way. Nothing is signed off: the block is
-**not signed off**. Open are the routed databases and GDS of both levels, the
-top's clock tree and scan, the sign-off runs after placement, the IR analysis,
-the hand-off views and revision B. What is closed: the specification, the
-protocol models, the RTL of both levels, the testbench with its workload
-figures, coverage and mutant bars, and the placed designs with their floorplan
-checks. The figures below come from the runs named in the table, on commits
-`2f881bb` to `4700a3a`.
+Revision A is taken through global placement at both levels, and the slice is
+routed with a GDS (R08), where sign-off's timing group passes in both modes at
+every corner. The block is **not signed off**. Open are the top's clock tree,
+scan, routing and GDS, the slice's DRC, LVS, equivalence, gate-level, power and
+IR checks, the top's IR analysis, `make signoff`, the hand-off views and
+revision B. Closed are the specification, the protocol models, the RTL of both
+levels, the testbench with its workload figures, coverage and mutant bars, and
+the placed designs with their floorplan checks. The figures below come from the runs named in the table, on commits
+`2f881bb` to `4700a3a`. R08 ran on the slice RTL, unchanged since `2e47efc`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,8 +45,9 @@ checks. The figures below come from the runs named in the table, on commits
 | Copy rate per slice | at least 0.99 | 1.0 | R06 |
 | Line and branch coverage | 90% | 98.9% lines, 98.3% branches (top) | R06 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, slice 28 and 19 | R06 |
-| Core clock 1.0 GHz at SS with hold at FF | met after routing | not yet routed | |
-| Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | no measured tree yet | |
+| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +3.0 ps at SS, hold +5.7 ps at FF; top not routed | R08 |
+| Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | slice: 188 ps at SS, skew 26 ps; top has no tree | R08 |
+| Clock slew at registers | at most 60 ps at TT | slice: 21.9 ps | R08 |
 | Static IR drop | 0.6% slice, 1.4% top | not yet analysed | |
 
 The slice's drop estimate of 0.48% in R02 rests on an assumed activity and the
