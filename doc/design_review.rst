@@ -98,7 +98,8 @@ case. Where that run does not exist yet, the row says so.
      - Macro clocks are gated and only the addressed macro is enabled. The top
        is fed under 16 um pads at about 30 um per rail. The first IR run
        confirms the pitch and the straps.
-     - Not yet covered. The IR run of each level does not exist yet.
+     - The slice's IR run (R09): 0.225% against its 0.6% share. The top's IR
+       run does not exist yet, so the top's share is not yet covered.
    * - DR-8
      - An ICGx1 driving a 25 fF macro clock pin gives about 187 ps of
        transition at typical, against the 60 ps clock-pin limit, and about
@@ -106,8 +107,9 @@ case. Where that run does not exist yet, the row says so.
      - Serious
      - The memory wrappers use an ICGx8DC, or an ICG followed by a strong
        buffer, and the activity groups are sized for their gate.
-     - Not yet covered. The slice's clock and electrical checks need its
-       clock-tree run, which does not exist yet.
+     - The slice's clocks and electrical checks in sign-off (R08, R09): clock
+       slew 21.9 ps at TT against 60 ps, and no pin over its slew or
+       capacitance limit.
    * - DR-9
      - The first plan put the top logic in a column between slice columns 1
        and 2, a gap that is neither plain nor at most 12 um, and mirrored
@@ -128,8 +130,9 @@ case. Where that run does not exist yet, the row says so.
      - Macros are clocked no later than their launching flops, constant masks
        are tied, HB cells are allowed for hold, and the remaining buffers
        (400 um2) are counted in the outline.
-     - Not yet covered. The slice's first placed and clock-tree runs in
-       runs/ do not exist yet.
+     - Runs R02 and R08: hold misses of up to 11 ps at the macros before the
+       tree, and +5.7 ps at FF after routing, with 2,469 cells added by the
+       tree and hold repair inside the 52% starting utilization.
    * - L-1
      - A registered ``scan_en`` at the slice boundary would reach the flops a
        cycle late, and one held constant in the flow would hide the shift

@@ -850,15 +850,18 @@ will.
      - 1.0 and 1.0 in the testbench's workload run
      - R06
    * - Hold buffers at the macros
-     - Not yet measured. Before the clock tree, hold misses by up to 11 ps
-       at the macros.
-     - R02, then the clock-tree run of the slice
+     - Before the tree, hold misses by up to 11 ps at the macros. After
+       routing, hold is +5.7 ps at FF, and the tree and hold repair added
+       2,469 cells
+     - R02, R08
    * - Insertion delay and skew
-     - Not yet measured
-     - Clock-tree runs of both levels
+     - Slice: 188 ps at SS and 26 ps of skew. The top has no tree yet
+     - R08, then the top's clock-tree run
    * - Slice port budgets
      - Not yet measured
      - Flat timing of the routed block
    * - Power and IR drop
-     - Not yet measured
-     - Workload power and the IR run of each level
+     - Slice: 36.07 mW at TT on the workload, 0.225% static drop against its
+       0.6% share. Both rest on the typical-only macro views. The top is not
+       yet analysed
+     - R09, then the top's IR run

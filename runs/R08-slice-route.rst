@@ -74,6 +74,9 @@ macros rest on their typical-only views with the 10% derate, so their slack is
 an estimate. The hold slack of 5.7 ps is close to the 4 to 6 ps that flat
 timing across the hierarchy can take away, so the block-level margin is thin.
 
+The GDS is streamed by the installed flow scripts' DEF-to-GDS utility, called
+from ``flow/slice.mk``, and not yet by a KLayout script of the project's own.
+
 The full sign-off run of the slice was started at the end of the session and
 had not finished, so DRC, LVS, equivalence, gate-level simulation, power and
 IR are not judged yet. The layout and hand-off views (LEF and one Liberty view

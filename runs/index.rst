@@ -90,3 +90,12 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 (router)
      - 3,392
+   * - `R09 <R09-slice-signoff.rst>`_
+     - slice
+     - full sign-off run
+     - +3.0
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond stock markers
+     - 3,392

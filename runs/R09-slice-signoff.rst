@@ -1,0 +1,53 @@
+R09 Full sign-off run of the slice
+==================================
+
+``signoff run signoff/lag_slice.toml -j 8`` on the routed slice of R08 passed
+every check but one::
+
+   FAIL  record   runs/signoff.csv has no row for lag_slice: run once with --record, and commit it
+
+Every other check passed, or had nothing to judge (frozen, antenna, rebuilt,
+levels, goals, faults). The figures behind the verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, gatesim
+     - Every run passes on the RTL, and on the synthesized and final netlists
+       from three random starts and from all ones
+   * - coverage
+     - 252 of 252 lines and 89 of 89 branches of the slice
+   * - mutants
+     - 28 of 30, and 19 of 20 in control logic
+   * - equiv, rtl
+     - 3,834 registers and 159 outputs proved equal to the synthesized
+       netlist, and 3,863 registers and 159 outputs to the RTL, with
+       ``scan_en`` at 0
+   * - structure, crossings
+     - No unlisted latch, loop or constant output; no unlisted crossing
+   * - size
+     - 21,453 synthesized cells (20,168 logic cells), within 1.5 times the
+       planned 44,000
+   * - routing, drc, lvs
+     - No router violation. The deck ran 258 rules on 36 of the die's 117
+       windows and found nothing beyond the 18,364 markers of the 11 rules
+       that stock blocks also break. The GDS holds every cell and wire of the
+       database, and every n-well reaches a tap
+   * - timing
+     - As in R08: setup +3.0 ps at SS, hold +5.7 ps at FF, insertion 188 ps,
+       skew 26 ps, clock slew 21.9 ps
+   * - power
+     - 36.07 mW on the workload at TT, of which the macros take 27.93 mW
+       (the added macro powers of the limits and the macros' Liberty)
+   * - ir
+     - 0.221% on VDD and 0.225% on VSS, against the slice's 0.6% share, fed
+       over the 31 pin shapes of each net on M5
+
+The fakeregfile macros have no layout and only typical timing and power
+views, so their paths, the power and the drop are estimates. The drop is
+static with ideal supplies at the slice's M5 pins, so the top's own drop adds to
+it. The ``record`` check needs ``runs/signoff.csv``, which a run with
+``--record`` writes. Such a run was started at the end of the session on the
+same database.

@@ -17,11 +17,11 @@ of four.
 
 ## Status
 
-Revision A is taken through global placement at both levels, and the slice is
-routed with a GDS (R08), where sign-off's timing group passes in both modes at
-every corner. The block is **not signed off**. Open are the top's clock tree,
-scan, routing and GDS, the slice's DRC, LVS, equivalence, gate-level, power and
-IR checks, the top's IR analysis, `make signoff`, the hand-off views and
+Revision A is taken through global placement at both levels. The slice is
+routed with a GDS (R08), and its full sign-off run (R09) passed every check
+except `record`, which needs a committed `runs/signoff.csv`. The block is
+**not signed off**. Open are the top's clock tree, scan, routing and GDS, its
+sign-off run and IR analysis, `make signoff`, the hand-off views and
 revision B. Closed are the specification, the protocol models, the RTL of both
 levels, the testbench with its workload figures, coverage and mutant bars, and
 the placed designs with their floorplan checks. The figures below come from the runs named in the table, on commits
@@ -48,10 +48,12 @@ the placed designs with their floorplan checks. The figures below come from the 
 | Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +3.0 ps at SS, hold +5.7 ps at FF; top not routed | R08 |
 | Insertion delay and skew | 590, 350, 700 ps, skew 100 ps | slice: 188 ps at SS, skew 26 ps; top has no tree | R08 |
 | Clock slew at registers | at most 60 ps at TT | slice: 21.9 ps | R08 |
-| Static IR drop | 0.6% slice, 1.4% top | not yet analysed | |
+| Static IR drop | 0.6% slice, 1.4% top | slice: 0.225% (VSS), 0.221% (VDD); top not analysed | R09 |
+| Slice power on the workload | | 36.07 mW at TT, 27.93 mW of it in the macros (estimate) | R09 |
+| Slice DRC and LVS | no class of error beyond a stock block's | pass | R09 |
 
-The slice's drop estimate of 0.48% in R02 rests on an assumed activity and the
-typical-only macro model, and no sign-off IR run exists yet. The own scan shift
+The slice's power and drop rest on the typical-only macro views and the
+macro powers of the limits, so they are estimates. The own scan shift
 simulation passes on the four chains of the placed slice and fails on the top,
 whose flops are not yet scan flops (listed in `signoff/pending`).
 
