@@ -1,6 +1,6 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan check-top-floorplan images
+.PHONY: all ci check-floorplan check-top-floorplan images signoff signoff-slice signoff-top
 
 all: slice-place top-place
 
@@ -16,6 +16,18 @@ check-floorplan: build/lag_slice/4_place.odb
 # Hold the placed top to its channel, arrangement and pin-side targets
 check-top-floorplan: build/lag_top/6_place.odb
 	openroad -exit -no_splash scripts/check_top_floorplan.tcl
+
+# Sign-off of every level and the project's own checks. The top is not yet
+# routed, so its run fails on the missing final database.
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-final slice-views check-floorplan
+	signoff run signoff/lag_slice.toml -j 12
+	$(MAKE) scan-shift-slice reset-x
+
+signoff-top: top-place check-top-floorplan
+	signoff run signoff/lag_top.toml -j 12
+	$(MAKE) scan-shift-top
 
 # Continuous integration
 ci:

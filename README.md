@@ -77,6 +77,7 @@ Debian package `rumur`.
 | `make reset-x` | Four-state reset simulation of both levels in Icarus |
 | `make model` | Runs the Murphi models of the migration protocol (outside CI) |
 | `make images` | Copies the layout pictures into `doc/images` |
+| `make signoff` | Builds the slice to GDS and runs its sign-off and own checks, then the top through placement and its sign-off run, which fails until the top is routed |
 
 `build/` is a scratch folder. You can make it a link to a cache folder, and
 every result can be rebuilt from the committed files.
