@@ -21,7 +21,7 @@ Revision A is taken through global placement at both levels. The slice is
 routed with a GDS (R08), and its full sign-off run (R09) passed every check
 except `record`, which needs a committed `runs/signoff.csv`. The block is
 **not signed off**. Open are the top's clock tree, scan, routing and GDS, its
-sign-off run and IR analysis, `make signoff`, the hand-off views and
+sign-off run and IR analysis, a passing `make signoff`, the hand-off views and
 revision B. Closed are the specification, the protocol models, the RTL of both
 levels, the testbench with its workload figures, coverage and mutant bars, and
 the placed designs with their floorplan checks. The figures below come from the runs named in the table, on commits
