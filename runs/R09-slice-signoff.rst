@@ -1,8 +1,8 @@
 R09 Full sign-off run of the slice
 ==================================
 
-``signoff run signoff/lag_slice.toml -j 8`` on the routed slice of R08 passed
-every check but one::
+The first ``signoff run signoff/lag_slice.toml -j 8`` on the routed slice of
+R08 passed every check but one::
 
    FAIL  record   runs/signoff.csv has no row for lag_slice: run once with --record, and commit it
 
@@ -48,6 +48,12 @@ levels, goals, faults). The figures behind the verdict:
 The fakeregfile macros have no layout and only typical timing and power
 views, so their paths, the power and the drop are estimates. The drop is
 static with ideal supplies at the slice's M5 pins, so the top's own drop adds to
-it. The ``record`` check needs ``runs/signoff.csv``, which a run with
-``--record`` writes. Such a run was started at the end of the session on the
-same database.
+it.
+
+A second run with ``--record`` on the same database wrote the 14 main figures
+to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS lag_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The slice level is signed off for revision A. The block is not, because the top
+has no sign-off run yet.

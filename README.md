@@ -18,9 +18,9 @@ of four.
 ## Status
 
 Revision A is taken through global placement at both levels. The slice is
-routed with a GDS (R08), and its full sign-off run (R09) passed every check
-except `record`, which needs a committed `runs/signoff.csv`. The block is
-**not signed off**. Open are the top's clock tree, scan, routing and GDS, its
+routed with a GDS (R08), and its full sign-off run gives **SIGNOFF PASS
+lag_slice** (R09, figures in `runs/signoff.csv`). The block is **not signed
+off**, because the top has no sign-off run yet. Open are the top's clock tree, scan, routing and GDS, its
 sign-off run and IR analysis, a passing `make signoff`, the hand-off views and
 revision B. Closed are the specification, the protocol models, the RTL of both
 levels, the testbench with its workload figures, coverage and mutant bars, and
