@@ -53,6 +53,7 @@ $(SLICE_DIR)/lag_slice_place.png: $(SLICE_DIR)/4_place.odb flow/slice_image.tcl
 
 slice-clean:
 	rm -rf $(SLICE_DIR)/1_synth.v $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.png $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+	rm -rf $(SLICE_DIR)/6_final.* $(SLICE_DIR)/klayout.lyt $(SLICE_DIR)/views
 
 # Clock tree, routing and hand-off views
 

@@ -89,10 +89,27 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
+# The macros' M4 pins must land on the M4 tracks (48 nm pitch), which meet
+# the row grid every eight rows, so the row nearest the asked one that keeps
+# the pins on track is taken. Off-track pins stop the detailed router.
 proc place_at {inst x y orientation} {
-  global core_left core_bottom site_width row_height
+  global core_left core_bottom core_top site_width row_height
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
-  set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  set row [expr {floor(($y - $core_bottom) / $row_height + 1e-6)}]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set y ""
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set candidate [expr {$core_bottom + ($row + $step) * $row_height}]
+    if {$candidate < $core_bottom - 1e-6 || $candidate + $height > $core_top + 1e-6} continue
+    if {[ord::microns_to_dbu $candidate] % 48 == 0} {
+      set y $candidate
+      break
+    }
+  }
+  if {$y eq ""} {
+    fail "floorplan: no row puts the pins of [$inst getName] on the M4 tracks"
+  }
+  puts "floorplan: [$inst getName] placed at y = $y um"
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -1,8 +1,24 @@
 R08 Slice clock tree, routing and sign-off timing
 =================================================
 
-The slice went from the placed database of R02 through the clock tree, global
-and detailed routing, fill and GDS with ``make slice-final``, on eight threads.
+The floorplan of R02 failed at detailed routing. ``place_at`` snapped the
+macros to rows but not to the M4 track grid, so every macro pin lay off the
+tracks::
+
+   [WARNING DRT-0418] Term g_bucket_bank\[0\].u_bucket_bank.u_macro/rdata_out[0] has no pins on routing grid
+   (1,001 such lines)
+   [ERROR DRT-0255] Maze Route cannot find path of net g_group_list\[0\].u_group_list.read_data\[14\].
+
+The fix takes, for each macro, the nearest row that puts its M4 pins on the
+48 nm track pitch, which the row grid meets every eight rows. It moves the
+lists and the member table up by four rows and the group tables down by
+seven. The run below used that floorplan from a copy of the script in a build
+folder, and the clock tree, global and detailed routing stages were started
+directly rather than through make. The fix was committed to
+``flow/slice_floorplan.tcl`` afterwards, so the whole slice has not yet been
+rebuilt with ``make slice-final`` from a clean checkout. The aligned floorplan
+placed at +50.0 ps setup, -10.4 ps hold with ideal clocks and 21,914 cells.
+
 Detailed routing took 44 min 38 s and ended with no violation::
 
    [INFO DRT-0267] cpu time = 05:06:59, elapsed time = 00:44:38, memory = 8693.31 (MB)
@@ -22,10 +38,10 @@ fast corner for hold:
      - Mean flop clock arrival
      - Skew
      - Macros ahead of flops
-   * - placement (R02, ideal clocks)
-     - +51.9 ps
-     - -11.0 ps
-     - 21,931
+   * - placement, aligned floorplan (ideal clocks)
+     - +50.0 ps
+     - -10.4 ps
+     - 21,914
      - 
      - 
      - 

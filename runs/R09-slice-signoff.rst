@@ -55,5 +55,12 @@ to ``runs/signoff.csv`` and ended::
 
    SIGNOFF PASS lag_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The slice level is signed off for revision A. The block is not, because the top
-has no sign-off run yet.
+This database was built with the committed settings (a setup repair margin of
+10 ps) and the aligned floorplan of R08, with the stages run as R08 describes.
+A later trial with a setup repair margin of 40 ps gave +43.3 ps setup and the
+same hold. Its sign-off run failed only ``record``, because its setup slack
+lies outside 2% of the recorded one. That setting was not committed, so the
+recorded figures stand. A rebuild from a clean checkout with ``make
+signoff-slice`` was not run in this session, so the slice's pass is not yet
+shown to reproduce. The block is not signed off, because the top has no
+sign-off run yet.

@@ -19,7 +19,9 @@ of four.
 
 Revision A is taken through global placement at both levels. The slice is
 routed with a GDS (R08), and its full sign-off run gives **SIGNOFF PASS
-lag_slice** (R09, figures in `runs/signoff.csv`). The block is **not signed
+lag_slice** (R09, figures in `runs/signoff.csv`). That database was built with
+stages run by hand on a floorplan fix that was committed afterwards, and a
+rebuild from a clean checkout has not been run yet. The block is **not signed
 off**, because the top has no sign-off run yet. Open are the top's clock tree, scan, routing and GDS, its
 sign-off run and IR analysis, a passing `make signoff`, the hand-off views and
 revision B. Closed are the specification, the protocol models, the RTL of both
