@@ -59,7 +59,7 @@ $(TOP_DIR)/4_pins.odb: $(TOP_DIR)/3_macro.odb flow/top/pin_place.tcl $(TOP_SETTI
 $(TOP_DIR)/5_pdn.odb: $(TOP_DIR)/4_pins.odb flow/top/pdn.tcl flow/supply_pins.tcl $(TOP_SETTINGS)
 	$(call top_step,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
 
-$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
+$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_pdn.odb flow/top/place.tcl flow/top/buffers.tcl flow/top/scan_stitch.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
 	$(call top_step,place,$(TOP_OPENROAD) flow/top/place.tcl)
 	@cat $(TOP_DIR)/reports/place_summary.rpt
 
@@ -93,10 +93,10 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb flow/top/cts.tcl flow/top/clock.tcl
 	$(call top_step,cts,$(TOP_OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP_DIR)/reports/cts_summary.rpt
 
-$(TOP_DIR)/7_balance.odb: $(TOP_DIR)/7_cts.odb flow/top/grt_balance.tcl flow/top/clock.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
+$(TOP_DIR)/7_balance.odb: $(TOP_DIR)/7_cts.odb flow/top/grt_balance.tcl flow/top/channels.tcl flow/top/clock.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
 	$(call top_step,grt_balance,$(TOP_OPENROAD) flow/top/grt_balance.tcl)
 
-$(TOP_DIR)/8_grt.odb: $(TOP_DIR)/7_balance.odb flow/top/grt.tcl flow/top/clock.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
+$(TOP_DIR)/8_grt.odb: $(TOP_DIR)/7_balance.odb flow/top/grt.tcl flow/top/buffers.tcl flow/top/clock.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
 	$(call top_step,grt,$(TOP_OPENROAD) flow/top/grt.tcl)
 	@cat $(TOP_DIR)/reports/grt_summary.rpt
 
@@ -109,7 +109,7 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_grt.odb flow/top/route.tcl $(TOP_SETTINGS)
 $(TOP_DIR)/9_route.spef: $(TOP_DIR)/9_route.odb flow/top/extract.tcl flow/top/nets.tcl $(TOP_SETTINGS)
 	$(call top_step,extract,EXTRACT_DB=$(TOP_DIR)/9_route.odb EXTRACT_SPEF=$@ $(TOP_OPENROAD) flow/top/extract.tcl)
 
-$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/top/eco.tcl flow/top/clock.tcl flow/top/nets.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/top/eco.tcl flow/top/buffers.tcl flow/top/clock.tcl flow/top/nets.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
 	$(call top_step,eco,ECO_STAGE=eco $(TOP_OPENROAD) flow/top/eco.tcl)
 	@cat $(TOP_DIR)/reports/eco_summary.rpt
 
@@ -117,7 +117,7 @@ $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/top/ec
 $(TOP_DIR)/9_eco.spef: $(TOP_DIR)/9_eco.odb flow/top/extract.tcl flow/top/nets.tcl $(TOP_SETTINGS)
 	$(call top_step,extract_eco,EXTRACT_DB=$(TOP_DIR)/9_eco.odb EXTRACT_SPEF=$@ $(TOP_OPENROAD) flow/top/extract.tcl)
 
-$(TOP_DIR)/9_eco2.odb: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef flow/top/eco.tcl flow/top/clock.tcl flow/top/nets.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
+$(TOP_DIR)/9_eco2.odb: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef flow/top/eco.tcl flow/top/buffers.tcl flow/top/clock.tcl flow/top/nets.tcl $(TOP_STAGE) $(TOP_SLICE_CLOCK)
 	$(call top_step,eco2,ECO_STAGE=eco2 $(TOP_OPENROAD) flow/top/eco.tcl)
 	@cat $(TOP_DIR)/reports/eco2_summary.rpt
 

@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] .. slice_reports.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] nets.tcl]
+source [file join [file dirname [info script]] buffers.tcl]
 
 # Detailed routing takes most of this stage, which runs alone
 set_thread_count 12
@@ -31,6 +32,24 @@ puts "$stage: renamed [rename_instance_nets] nets that shared an instance's name
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# The slices' timing views are optimistic for paths into a slice. Their
+# setup arcs are scalar, whatever the slew at the pin, and carry no
+# on-chip variation inside the slice, since write_timing_model ignores
+# set_timing_derate. On R14, the path from bc_data[38]_reg into u_slice7
+# read +30.3 ps on the views and -7.6 ps in flat timing: the view's setup
+# arc is -10.9 ps, where flat timing read about +22 ps from the pin through
+# the slice's input buffers to its flop's setup, less the slice's clock. The
+# ECO therefore repairs the paths into the slices with 30 ps more setup
+# uncertainty at their clock pins. Sign-off keeps the SDC's.
+set slice_view_allowance 30
+set channel [open [file join [file dirname [info script]] .. .. constraints $top_design.sdc]]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $sdc_text -> clock_setup_uncertainty]} {
+  fail "$stage: no setup uncertainty in constraints/$top_design.sdc"
+}
+set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $slice_view_allowance}] [get_pins u_slice*/clk]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $top_clock_wire_layers
 set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer -clock $top_min_clock_layer-$top_max_routing_layer
@@ -90,6 +109,46 @@ lassign [snapshot] old_insts old_nets
 # Balance the clock branches on the extracted wires
 balance_clocks $stage 1 {}
 
+# Upsize the clock buffers that leave a register's clock pin over the
+# clock slew limit, 60 ps at the typical corner. The slow corner read 7 to
+# 17% over typical at every clock pin of R14, whose one miss, 60.1 ps at
+# typical, read 70.2 ps at slow; 60 ps at slow keeps a margin. Each such
+# buffer takes the next size up, at most three times.
+set eco_clock_slew_limit 60.0
+set eco_clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+proc clock_slew_drivers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver]} {
+      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+  }
+  return $drivers
+}
+set clock_slew_before [llength [concat {*}[dict values [clock_slew_drivers $eco_clock_slew_limit]]]]
+set clock_upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  dict for {name pins} [clock_slew_drivers $eco_clock_slew_limit] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.+)$} $master -> size flavour]} continue
+    set index [lsearch -exact $eco_clock_buffer_sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $eco_clock_buffer_sizes]} continue
+    replace_cell $name [lindex $eco_clock_buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+    incr changed
+  }
+  if {!$changed} break
+  incr clock_upsized $changed
+}
+set clock_slew_left [clock_slew_drivers $eco_clock_slew_limit]
+set clock_slew_after [llength [concat {*}[dict values $clock_slew_left]]]
+dict for {name pins} $clock_slew_left {
+  puts "$stage: still over the clock slew limit: [llength $pins] pins driven by $name ([get_property [get_cells $name] ref_name]), such as [lindex $pins 0]"
+}
+puts "$stage: clock pins over $eco_clock_slew_limit ps at the slow corner: $clock_slew_before, then $clock_slew_after after $clock_upsized upsizings"
+
 # Repair slew and capacitance with a margin, since sign-off extracts the new
 # wires once more, then setup with scan_en held low, then hold with scan_en
 # free
@@ -137,6 +196,8 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
+detailed_placement
+settle_buffers $stage
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -312,5 +373,6 @@ if {$violations > 0} {
 # Report the change. The finish stage reports the timing on the new wires.
 set lines [lmap line $before { string cat "before: " $line }]
 lappend lines "before: $slew_misses pins over a slew, capacitance or fanout limit"
+lappend lines "clock pins over $eco_clock_slew_limit ps at the slow corner: $clock_slew_before before, $clock_slew_after after $clock_upsized buffer upsizings"
 lappend lines "changed: [dict size $changed_insts] cells, $rerouted nets routed again, $violations router violations after $attempt routes"
 write_stage_summary $stage $lines

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] .. slice_reports.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] buffers.tcl]
 set_thread_count $openroad_threads
 
 read_views
@@ -36,6 +37,8 @@ puts "grt: before repair: [join [top_timing_lines] {; }]"
 repair_design
 global_route -start_incremental
 detailed_placement
+settle_buffers grt
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
@@ -45,6 +48,8 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $top_hold_buffer_percent
 set_dont_use $top_dont_use
 global_route -start_incremental
+detailed_placement
+settle_buffers grt
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $report_dir/grt_congestion_timing.rpt

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] .. slice_reports.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] channels.tcl]
 set_thread_count $openroad_threads
 
 read_views
@@ -26,6 +27,9 @@ set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer -clock 
 set_global_routing_layer_adjustment $top_min_routing_layer-$top_max_routing_layer $routing_adjustment
 set_dont_use $top_dont_use
 
+# Keep the blocked layers out of the vertical channels before the first
+# route; the obstructions stay in the database for the later stages
+puts "grt_balance: [block_vertical_channels] routing obstructions in the vertical channels"
 pin_access
 global_route -congestion_report_file $report_dir/grt_balance_congestion.rpt
 estimate_parasitics -global_routing

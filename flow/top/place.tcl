@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] buffers.tcl]
 set_thread_count $openroad_threads
 
 read_views
@@ -101,6 +102,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port buffers moved beside their row channel pins"
 
+# Bring back the buffers that the blockage pushed away from their nets
+settle_buffers place
+
 # Stitch the chains by location and gate the scan outputs
 source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
@@ -109,7 +113,10 @@ estimate_parasitics -placement
 # Repair slew, capacitance and fanout
 repair_design -max_wire_length $top_max_wire_length
 
-# Legalize
+# Legalize, and bring back the repeaters that legalization took far from
+# their nets
+detailed_placement
+settle_buffers place
 detailed_placement
 estimate_parasitics -placement
 
@@ -118,6 +125,8 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+detailed_placement
+settle_buffers place
 detailed_placement
 check_placement
 estimate_parasitics -placement
