@@ -185,8 +185,8 @@ inside the block, 1.4% in the top's grid and 0.6% inside each slice. The drop
 in the chip's grid above the pads is yours. The plan estimates the block's
 power at about 0.3 W, 0.4 to 0.5 A a rail at 0.7 V. That is an estimate from
 the plan that rests on typical-only memory views. On the workload, the
-sign-off run of R14 reads 295.2 mW at TT and a static drop of 0.56% on VDD
-and 0.91% on VSS in the top's grid with the pads above, and R10 reads 0.225%
+sign-off run of R17 reads 295.0 mW at TT and a static drop of 0.568% on VDD
+and 0.904% on VSS in the top's grid with the pads above, and R10 reads 0.225%
 inside a slice; these figures rest on the same memory views.
 
 Scan

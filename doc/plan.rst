@@ -375,6 +375,16 @@ the south port buffers. Every gap between slices is a plain channel of at most
 get no taps. The row channel carries only routing, repeaters and clock
 buffers.
 
+Since no repeater can stand in a vertical channel, a wire that runs through
+one spans a slice's height, about 127 um. On M3, which extracts at about 37
+ohm/um against 20 on M5 and 14 on M7, such stages broke the 320 ps slew limit
+(R14). Routing obstructions on M3 cover each vertical gap and the slices'
+free outer 1.5 um beside it, so these wires take M5 or M7 (R16, R17). The
+row channel is blocked during global placement, which also buffers the nets
+between the slice rows; the placement, global-route and ECO stages therefore
+move every buffer more than 5 um outside the box of its nets' pins back into
+that box before legalization (R16: 147 buffers, most by about 125 um).
+
 Each slice has its ingress, result, broadcast, reply, clock, reset and scan
 pins on its north edge, and its egress and copy pins on its south edge. The top
 reaches the south row's north-edge pins on M7 across the north row, and the
@@ -647,7 +657,11 @@ last time on the extracted routed wires, in an ECO stage that then repairs
 and routes what changed (R13). A second ECO round does the same on the
 first round's extracted wires, with setup and hold margins of 60 and 20 ps
 in place of 40 and 15 ps, since the repairs estimate the nets that they
-change without wires and extraction finds those slower (R14). In R12 the branch reached the slice pins in
+change without wires and extraction finds those slower (R14). Both rounds
+repair the paths into the slices with 30 ps more setup uncertainty at the
+slice clock pins, for the slice views' scalar setup arcs without the
+slice's on-chip variation, and upsize the clock buffers that leave a
+register over 60 ps of clock slew at SS (R17). In R12 the branch reached the slice pins in
 about 380 ps rather than the 230 ps planned, the rows were balanced but not
 the slices within a row, and the top's flops were balanced to the slice's own
 187 ps, which the slice's view puts at 166 ps; the flat skew was 123.7 ps.
@@ -889,21 +903,22 @@ will.
        3,957 cells
      - R02, R10
    * - Insertion delay and skew
-     - Slice alone: 187.0 ps at SS and 26.3 ps of skew. Flat: 514.0 ps from
-       the pin to the latest flop, 155.0 ps inside a slice, 460.7 ps for
-       ``axi_clk``, and 80.2 ps of skew over the ``clk`` flops (93.5 ps in
-       R13, 123.7 ps in R12)
-     - R10, R14
+     - Slice alone: 187.0 ps at SS and 26.3 ps of skew. Flat: 564.0 ps from
+       the pin to the latest flop, 155.0 ps inside a slice, 535.9 ps for
+       ``axi_clk``, and 64.7 ps of skew over the ``clk`` flops (80.2 ps in
+       R14, 123.7 ps in R12). The first ECO round delayed the top's flops by
+       about 46 ps to meet the slices, whose branch read 20 ps later on the
+       extracted wires than on the global route
+     - R10, R17
    * - Slice port budgets
-     - Flat timing of the routed block misses setup by 7.6 ps at SS, from
-       the broadcast into the south row (56.2 ps in R13, whose ECO read no
-       parasitics on the slices' clock branch), and meets hold (+9.1 ps at
-       FF)
-     - R14
+     - Flat timing of the routed block meets setup with +10.6 ps at SS
+       (-7.6 ps in R14, from the broadcast into the south row) and hold with
+       +9.1 ps at FF
+     - R17
    * - Power and IR drop
      - Slice: 36.12 mW at TT on the workload, 0.225% static drop against its
-       0.6% share. Top: 295.2 mW with the eight slices, and 0.56% static drop
-       on VDD (0.91% on VSS) against its 1.4% share, with the slice's supply
+       0.6% share. Top: 295.0 mW with the eight slices, and 0.568% static drop
+       on VDD (0.904% on VSS) against its 1.4% share, with the slice's supply
        pins cut into pieces (3.67% in R12 with whole pins). All rest on the
        typical-only macro views
-     - R10, R13
+     - R10, R13, R17

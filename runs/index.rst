@@ -153,3 +153,23 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 (router)
      - 
+   * - `R16 <R16-channel-wires.rst>`_
+     - top: M3 kept out of the vertical channels, then buffers returned to
+       their nets; two attempts
+     - first stopped at detailed route, second in its first ECO round
+     - -43.5, then +40.5 (global route); -53.6 (extracted, with the ECO's
+       30 ps allowance)
+     - -44, then 0 (global route)
+     - +15.0 (global route, second attempt)
+     - 0
+     - 0 (router)
+     - 
+   * - `R17 <R17-top-channels-closed.rst>`_
+     - top with the channel obstructions reaching into the slices
+     - routed, two ECO rounds, GDS, sign-off run: SIGNOFF PASS lag_top
+     - +16.7; +10.6 flat
+     - 0
+     - +16.1; +9.1 flat
+     - 0
+     - 0 (router); 0 beyond stock markers; LVS pass
+     - 3,764 (top cells)

@@ -15,15 +15,15 @@ lag_slice,timed_endpoints,17486
 lag_slice,wire_length_um,145750
 lag_top,bench_copy_rate,1
 lag_top,bench_lookup_rate,1
-lag_top,cell_area_um2,3826.26
+lag_top,cell_area_um2,3764.06
 lag_top,core_area_um2,102864
 lag_top,die_area_um2,104326
 lag_top,excepted_endpoints,0
 lag_top,exceptions,1
-lag_top,hold_slack_ns,0.015999
+lag_top,hold_slack_ns,0.016063
 lag_top,period_ns,1
-lag_top,power_mw,295.193
-lag_top,setup_slack_ns,-0.004302
+lag_top,power_mw,294.978
+lag_top,setup_slack_ns,0.016696
 lag_top,synth_cells,14069
 lag_top,timed_endpoints,22787
-lag_top,wire_length_um,532313
+lag_top,wire_length_um,494486

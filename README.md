@@ -11,74 +11,77 @@ holds nine fakeregfile macros, so the block has 72.
 
 ![The routed top](doc/images/lag_top_final.png)
 
-The routed top (run R14). The top logic sits in the north strip, the slices
-stand in two rows of four, and the top's M7 wires cross the slices.
+The routed top (run R17). The top logic sits in the north strip, the slices
+stand in two rows of four, repeaters and clock buffers stand in the row
+channel, and the top's M7 wires cross the slices.
 
 ## Status
 
-Revision A is taken through the whole flow at both levels. The slice gives
-**SIGNOFF PASS lag_slice** (R10; rebuilt on a new machine and run again in
-R14, with the same figures). The block is **not signed off**: the top,
-rebuilt in R14 with port buffers on the top chains' scan outputs, parasitics
-on the slices' clock branch in the ECO and a second ECO round, gives SIGNOFF
-FAIL lag_top with 26 checks passed (`signoff run signoff/lag_top.toml -j 3
---record`). The clocks check fails by 0.1 ps of clock slew, a miss now
-listed in `signoff/pending`, and slack and electrical are open. The pending
-rows give each figure: output setup by 4.3 ps at `cpy_last[3]`, 8 pins over
-the slew limit (up to 402.6 ps) on stages of about 127 um that run on M3 in
-the channels between slices, a clock slew of 60.1 ps at one flop against
-60 ps at TT, and, in the project's flat timing, setup by 7.6 ps into the
-south row.
+Revision A is signed off at both levels. The slice gives **SIGNOFF PASS
+lag_slice** with 27 checks passed (R10; rebuilt on a new machine and run
+again in R14, with the same figures). The top gives **SIGNOFF PASS lag_top**
+with 29 checks passed (R17, `signoff run signoff/lag_top.toml -j 13
+--record`), and `signoff/pending` is empty. The project's own checks pass on
+the same databases: flat timing across the hierarchy with insertion delay
+and skew, the scan shift of every chain and the four-state reset simulation
+(R17 for the top; the slice's scan shift in R10).
+
+**RTL freeze.** The RTL is frozen at commit `5f4c9f2`, the last commit that
+changed `rtl/`; both signed-off levels are built from it. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Closed: the specification, the protocol models, the RTL of both levels, the
-testbench with its workload figures, coverage and mutant bars, the slice's
-whole flow and sign-off, the top's scan (its slice chains gated in the RTL,
-every scan port buffered), power grid with IR drop, placement, routing, GDS
-and LVS, equivalence with the RTL, the own GDS streamer, the flat timing
-script with insertion delay and skew within their limits, and the scan shift
-and four-state reset simulations of both levels. Open: the top's last
-output setup, slew and clock-slew misses and the flat setup miss (see
-`signoff/pending`), the RTL freeze, and revision B. The RTL is not yet
-declared frozen, because the top's sign-off is open; none of the open items
-calls for an RTL change so far. The slice RTL has not changed since
-`2e47efc`; the top RTL changed last in `5f4c9f2` (scan gates, for R12's
-equiv and rtl fails).
+testbench with its workload figures, coverage and mutant bars, both levels'
+whole flow and sign-off (scan, clock trees, power grid and IR drop,
+placement, routing, two ECO rounds at the top, GDS, LVS, equivalence with the
+RTL), the own GDS streamer, the flat timing script, and the scan shift and
+four-state reset simulations of both levels. Open: revision B (the
+functional ECO), and one whole `make signoff` from a clean checkout in one
+go. Every stage that made R17's databases ran from the committed files
+through `make`, and the inputs of the stages that ran earlier (the slice in
+R14, the top's synthesis to power grid in R14, its placement and clock trees
+in R16) have not changed since; but the single target has not been run end
+to end.
 
-R14's top database came from the flow of commit `4b260fd`, whose second ECO
-round ended with 762 router violations; a scratch session routed them away
-with the procedures that `flow/top/eco.tcl` runs itself since `cde7359`, and
-fill, extraction and the GDS were then run with the Makefile's commands.
-`make` on the committed files therefore runs that reroute inside the second
-ECO round instead; a whole `make signoff` of this flow has not been run.
+R17 fixed the top's last misses at their cause. Wires through the vertical
+channels, where no repeater can stand, ran about 127 um on M3; routing
+obstructions now keep M3 out of those gaps and the slices' free edges beside
+them, so they take M5 or M7. The row channel's placement blockage had pushed
+126 buffers (R14) about 125 um away from their nets, into the strips; the
+flow now moves each buffer back into its nets' box before legalization. The
+ECO rounds also upsize clock buffers over 60 ps of clock slew at SS and
+repair the paths into the slices with 30 ps more setup uncertainty, for the
+slice views' scalar setup arcs without the slice's on-chip variation (see
+`runs/R16-channel-wires.rst` and `runs/R17-top-channels-closed.rst`).
 
 The figures come from the runs named in the table: R01 to R07 on commits
-`2f881bb` to `4700a3a`, R10 on `7385a01`, R12 on `39b0b10`, R13 on
-`08193ea`, and R14 on `4b260fd` as above.
+`2f881bb` to `4700a3a`, R10 on `7385a01`, R12 on `39b0b10`, R14 on `4b260fd`
+(the slice), and R17 on `fec8926` (the top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice cells | about 22,000 | 21,453 synthesized, 25,871 routed | R01, R10 |
 | Buckets per slice | 768 to 1,536 | 1,024 | R01 |
-| Top cells | about 14,000 | 14,069 synthesized, 27,558 routed without the slices | R14 |
+| Top cells | about 14,000 | 14,069 synthesized, 27,925 routed without the slices | R14, R17 |
 | Macros | 9 a slice, 72 in all | 9 a slice | R02 |
 | Slice starting utilization | 52% | 52.2% at placement, 55.8% routed | R10 |
 | Slice aspect | at most 1.5:1 | 1.44 (86.02 x 123.66 um outline) | R02 |
 | Channels between slices | at most 12 um, plain | 5.56 um vertical, 10.8 um row, no logic cells | R12 |
-| Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | R04, R10, R14 |
-| SLVT share | at most 32% | 0.0% in the slice, 1.5% at the top | R10, R14 |
+| Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | R04, R10, R17 |
+| SLVT share | at most 32% | 0.0% in the slice, 0.0% at the top | R10, R17 |
 | Ingress latency | at most 10 cycles | 8 cycles | R06 |
-| Lookup rate per slice | at least 0.99 | 1.0 | R10, R14 |
-| Copy rate per slice | at least 0.99 | 1.0 | R10, R14 |
-| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | R10, R14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | R10, R14 |
-| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup -4.3 ps at the output `cpy_last[3]` (every other endpoint met), hold +16.0 ps; flat: setup -7.6 ps at SS, hold +9.1 ps at FF | R10, R14 |
-| Insertion delay | 590 ps from the pin, 350 in a slice, 700 for `axi_clk` | slice alone 187.0 ps; flat: 514.0 ps to the latest flop, 155.0 ps inside a slice, 460.7 ps for `axi_clk` | R10, R14 |
-| Skew | at most 100 ps | slice alone 26.3 ps; flat over the 34,066 `clk` flops: 80.2 ps; `axi_clk`: 3.7 ps | R10, R14 |
-| Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 60.1 ps at `entry[3]_reg` (1 of 3,732 pins over) | R10, R14 |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.225%; top 0.56% (VDD), 0.91% (VSS) at 295.2 mW | R10, R14 |
+| Lookup rate per slice | at least 0.99 | 1.0 | R10, R17 |
+| Copy rate per slice | at least 0.99 | 1.0 | R10, R17 |
+| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | R10, R17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | R10, R17 |
+| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup +16.7 ps, hold +16.1 ps; flat: setup +10.6 ps at SS, hold +9.1 ps at FF | R10, R17 |
+| Insertion delay | 590 ps from the pin, 350 in a slice, 700 for `axi_clk` | slice alone 187.0 ps; flat: 564.0 ps to the latest flop, 155.0 ps inside a slice, 535.9 ps for `axi_clk` | R10, R17 |
+| Skew | at most 100 ps | slice alone 26.3 ps; flat over the `clk` flops: 64.7 ps; `axi_clk`: 4.0 ps | R10, R17 |
+| Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 53.0 ps at `entry[3]_reg` (0 of 3,732 pins over) | R10, R17 |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.0 mW | R10, R17 |
 | Slice power on the workload | | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | R10 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass; top pass (DRC on 215 of 1,073 windows) | R10, R14 |
-| Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice: 4 chains of 954 flops shift (79 s); top: 35 chains, 34,260 scan flops shift (1,668 s) | R10, R14 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass; top pass (DRC on 215 of 1,073 windows) | R10, R17 |
+| Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice: 4 chains of 954 flops shift (79 s); top: 35 chains, 34,260 scan flops shift (1,465 s) | R10, R17 |
 
 The slice's and the top's power and drop rest on the typical-only macro views
 and the macro powers of the limits, so they are estimates. The top's drop
