@@ -173,3 +173,13 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 (router); 0 beyond stock markers; LVS pass
      - 3,764 (top cells)
+   * - `R18 <R18-clean-make-signoff.rst>`_
+     - both levels, ``make signoff`` from a clean checkout of ``04652ce``
+     - GDS at both levels, sign-off and own checks: SIGNOFF PASS lag_slice
+       and lag_top
+     - +46.7 slice, +16.7 top; +10.6 flat
+     - 0
+     - +8.2 slice, +16.1 top; +9.1 flat
+     - 0
+     - 0 (router); 0 beyond stock markers; LVS pass
+     - 3,764 (top cells)

@@ -17,22 +17,19 @@ channel, and the top's M7 wires cross the slices.
 
 ## Status
 
-Revision A passes sign-off at both levels. The slice gives **SIGNOFF PASS
-lag_slice** with 27 checks passed (R10; rebuilt on a new machine and run
-again in R14, with the same figures). The top gives **SIGNOFF PASS lag_top**
-with 29 checks passed (R17, `signoff run signoff/lag_top.toml -j 13
---record`), and `signoff/pending` is empty. The project's own checks pass on
-the same databases: flat timing across the hierarchy with insertion delay
-and skew, the scan shift of every chain and the four-state reset simulation
-(R17 for the top; the slice's scan shift in R10).
+Revision A is signed off at both levels. One `make signoff` from a clean
+checkout of `04652ce` (R18) rebuilt both levels to GDS and gave **SIGNOFF
+PASS lag_slice** (28 checks passed) and **SIGNOFF PASS lag_top** (30 checks
+passed), and the project's own checks passed in the same run: the scan
+shift of every chain of both levels, the four-state reset simulation, and
+flat timing across the hierarchy with insertion delay and skew.
+`signoff/pending` is empty. The run reproduced R14's slice and R17's top
+exactly (the same routed netlists), so the figures below come from those
+runs.
 
 **RTL freeze.** The RTL is frozen at commit `5f4c9f2`, the last commit that
-changed `rtl/`; both levels that pass sign-off are built from it. A later RTL change
+changed `rtl/`; both signed-off levels are built from it. A later RTL change
 needs a reason from a report, a review or a failing test.
-
-The design counts as signed off once one `make signoff` from a clean
-checkout gives these results. That single run has not been done yet: the
-figures above come from the stage-by-stage runs named below.
 
 Closed: the specification, the protocol models, the RTL of both levels, the
 testbench with its workload figures, coverage and mutant bars, both levels'
@@ -40,11 +37,7 @@ whole flow and sign-off (scan, clock trees, power grid and IR drop,
 placement, routing, two ECO rounds at the top, GDS, LVS, equivalence with the
 RTL), the own GDS streamer, the flat timing script, and the scan shift and
 four-state reset simulations of both levels. Open: revision B (the
-functional ECO), and that whole `make signoff` from a clean checkout. Every
-stage that made R17's databases ran from the committed files through
-`make`, and the inputs of the stages that ran earlier (the slice in R14, the
-top's synthesis to power grid in R14, its placement and clock trees in R16)
-have not changed since.
+functional ECO).
 
 R17 fixed the top's last misses at their cause. Wires through the vertical
 channels, where no repeater can stand, ran about 127 um on M3; routing
@@ -59,7 +52,8 @@ slice views' scalar setup arcs without the slice's on-chip variation (see
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R12 on `39b0b10`, R14 on `4b260fd`
-(the slice), and R17 on `fec8926` (the top).
+(the slice), R17 on `fec8926` (the top), and R18 on `04652ce` (both, from a
+clean checkout).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
