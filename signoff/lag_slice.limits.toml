@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# The outline at RTL freeze, sized for 52% starting utilization
+# (86.02 x 123.66 um). The ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 10640

@@ -91,3 +91,9 @@ min = 0.99
 [[goal]]
 figure = "bench_copy_rate"
 min = 0.99
+
+# The die at RTL freeze: two rows of four slices with their channels and the
+# north and south strips (363.15 x 287.28 um). The ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 104330
