@@ -1,6 +1,6 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan check-top-floorplan images signoff signoff-slice signoff-top handoff
+.PHONY: all ci check-floorplan check-top-floorplan signoff signoff-slice signoff-top handoff
 
 all: slice-place top-place
 
@@ -8,6 +8,9 @@ include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
 -include murphi/model.mk
+include flow/revb.mk
+include flow/reports.mk
+include flow/images.mk
 
 # Hold the placed slice to its floorplan and scan targets
 check-floorplan: build/lag_slice/4_place.odb
@@ -17,9 +20,15 @@ check-floorplan: build/lag_slice/4_place.odb
 check-top-floorplan: build/lag_top/6_place.odb
 	openroad -exit -no_splash scripts/check_top_floorplan.tcl
 
-# Sign-off of every level and the project's own checks. Every step runs,
-# and the target fails if any of them failed.
-signoff: signoff-slice signoff-top
+# Sign-off of every level of both revisions and the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-slice-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-top-revb || status=1; \
+	exit $$status
 
 signoff-slice: slice-final slice-views check-floorplan
 	@status=0; \
@@ -35,31 +44,13 @@ signoff-top: top-final top-views check-top-floorplan
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# parasitics and constraints
+# Hand-off views of both levels of both revisions: GDS, LEF, Liberty of
+# each corner, netlist, parasitics and constraints, with a manifest each
 HANDOFF_DIR := build/handoff
-handoff: slice-final slice-views top-final top-views
-	mkdir -p $(HANDOFF_DIR)/lag_slice $(HANDOFF_DIR)/lag_top
-	cp $(SLICE_DIR)/6_final.gds $(HANDOFF_DIR)/lag_slice/lag_slice.gds
-	cp $(SLICE_DIR)/6_final.v $(HANDOFF_DIR)/lag_slice/lag_slice.v
-	cp $(SLICE_DIR)/6_final.spef $(HANDOFF_DIR)/lag_slice/lag_slice.spef
-	cp $(SLICE_DIR)/6_final.sdc $(HANDOFF_DIR)/lag_slice/lag_slice.sdc
-	cp $(SLICE_VIEWS) $(HANDOFF_DIR)/lag_slice/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/lag_top/lag_top.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/lag_top/lag_top.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/lag_top/lag_top.spef
-	cp $(TOP_DIR)/final.sdc $(HANDOFF_DIR)/lag_top/lag_top.sdc
-	cp $(TOP_VIEWS) $(HANDOFF_DIR)/lag_top/
-	@ls -l $(HANDOFF_DIR)/lag_slice $(HANDOFF_DIR)/lag_top
+handoff: slice-final slice-views top-final top-views revb-slice-final revb-slice-views revb-top-final revb-top-views
+	bash scripts/handoff.sh A $(SLICE_DIR) $(TOP_DIR) $(HANDOFF_DIR)/reva
+	bash scripts/handoff.sh B $(REVB_SLICE_DIR) $(REVB_TOP_DIR) $(HANDOFF_DIR)/revb
 
 # Continuous integration
 ci:
 	bash scripts/ci.sh
-
-# Copy the layout pictures that the README and the runs show
-images: $(SLICE_DIR)/lag_slice_place.png $(TOP_DIR)/6_place.png $(TOP_DIR)/final.png
-	mkdir -p doc/images
-	@for image in $^; do test -s $$image || { echo "images: $$image is empty"; exit 1; }; done
-	cp $(SLICE_DIR)/lag_slice_place.png doc/images/lag_slice_place.png
-	cp $(TOP_DIR)/6_place.png doc/images/lag_top_place.png
-	cp $(TOP_DIR)/final.png doc/images/lag_top_final.png

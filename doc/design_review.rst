@@ -98,8 +98,11 @@ case. Where that run does not exist yet, the row says so.
      - Macro clocks are gated and only the addressed macro is enabled. The top
        is fed under 16 um pads at about 30 um per rail. The first IR run
        confirms the pitch and the straps.
-     - The slice's IR run (R09): 0.225% against its 0.6% share. The top's IR
-       run does not exist yet, so the top's share is not yet covered.
+     - The IR check of each level's sign-off. Slice (R09, repeated in R10):
+       0.225% against its 0.6% share. Top (R17, repeated in R18): 0.568% on
+       VDD and 0.904% on VSS against its 1.4% share, at 294.98 mW, with the
+       slice's supply pins cut into pieces (R13). Both rest on the
+       typical-only macro views.
    * - DR-8
      - An ICGx1 driving a 25 fF macro clock pin gives about 187 ps of
        transition at typical, against the 60 ps clock-pin limit, and about
@@ -132,7 +135,10 @@ case. Where that run does not exist yet, the row says so.
        (400 um2) are counted in the outline.
      - Runs R02 and R08: hold misses of up to 11 ps at the macros before the
        tree, and +5.7 ps at FF after routing, with 2,469 cells added by the
-       tree and hold repair inside the 52% starting utilization.
+       tree and hold repair inside the 52% starting utilization. In the
+       routed slice of R14 (the same as R10's), hold is +8.2 ps at FF and
+       57 of its 3,413 hold buffers serve macro inputs (``make
+       cell-count``).
    * - L-1
      - A registered ``scan_en`` at the slice boundary would reach the flops a
        cycle late, and one held constant in the flow would hide the shift
@@ -140,9 +146,12 @@ case. Where that run does not exist yet, the row says so.
      - Minor
      - ``scan_en`` goes unregistered into the slice. The flow's constraints
        leave it free, and the sign-off modes hold it by case analysis.
-     - The scan shift simulation (``make scan-shift-slice``) passes through
-       the four chains of the placed slice. Shift-mode timing after the clock
-       tree and the top's chains are not yet covered.
+     - The scan shift simulation passes through the four chains of the
+       routed slice (R12) and the 35 chains of the routed block (R12, R17,
+       and R18 from a clean checkout). The sign-off of each routed level,
+       which times both modes, passes (R10 for the slice, R17 for the top,
+       both again in R18), and the flat timing of the routed block passes
+       in the shift mode at SS and FF (R13, R14, R17).
    * - L-2
      - Activity flops behind closed clock gates miss a synchronous reset. A
        set and a clear at the same edge could lose the set. An uncorrectable
@@ -180,7 +189,10 @@ case. Where that run does not exist yet, the row says so.
        0.1 ns for any path from an input to an output.
      - Minor
      - Every AXI ready and response is registered.
-     - Not yet covered. The top's port-budget timing needs its routed run.
+     - The top's sign-off timing on its routed database (R17, repeated in
+       R18) times every port against its budget in both modes, the AXI
+       ports' 0.9 ns and 1.0 ns included, and passes with setup +16.7 ps
+       and hold +16.1 ps at worst.
    * - L-7
      - An outline sized before ``BUCKETS`` is chosen or before the scan flops
        are swapped in can be too small, and a utilization that leaves out the
@@ -196,7 +208,15 @@ case. Where that run does not exist yet, the row says so.
      - Minor
      - The top's tree runs on long M6 and M7 segments with its buffers in the
        north strip and the row channel.
-     - Not yet covered. The top's clock-tree run does not exist yet.
+     - The top's tree as built in R11 to R17, with its buffers in the north
+       strip and the row channel. Its wires run on M6, with a 130 um drop on
+       M5 to the row channel, and it reaches the slice clock pins in 375.5
+       to 389.9 ps at SS (R17's final database, ``make clock-stages``), so
+       the plan's 240 ps is not met. The limits are
+       met: 564.0 ps from the pin to the latest flop against 590 ps, 155.0 ps
+       inside a slice against 350 ps and 64.7 ps of skew against 100 ps
+       (R17 flat timing, again in R18). The design plan, section Clock
+       budget, shows where the delay goes.
    * - SR-1
      - Software cancels an entry that some slices have already committed.
        Writing the old destination back moves those slices without aging,

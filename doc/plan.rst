@@ -565,6 +565,170 @@ broadcast and reply trunks along the die and the north-edge nets down to the
 slices. The south strip (5.4 um, 20 rows) holds the 1,344 south port buffers,
 about 100 um2.
 
+Cell count
+~~~~~~~~~~
+
+The table counts the cells of each level by kind, in its synthesized netlist
+and in its routed database: the slice of R14 and the top of R17, which R18
+repeated exactly. You can count them again with ``make cell-count``, which
+sorts every instance by its master and by the name that the flow step which
+added it gives (``hold``, ``input``, ``output``, ``place``, ``wire``,
+``clkbuf_`` and the clock branch's own names). Taps, end caps and fill are
+left out of the cells, as in the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Kind
+     - Slice, synthesized
+     - Slice, routed
+     - Top, synthesized
+     - Top, routed
+   * - Logic
+     - 16,302
+     - 16,302
+     - 9,236
+     - 9,239
+   * - Buffers from synthesis
+     - 1,283
+     - 0
+     - 1,036
+     - 0
+   * - Flops (all scan flops once swapped)
+     - 3,816
+     - 3,816
+     - 3,732
+     - 3,732
+   * - Clock gates
+     - 50
+     - 50
+     - 64
+     - 64
+   * - Tie cells
+     - 2
+     - 316
+     - 1
+     - 1
+   * - Port buffers
+     - 0
+     - 498
+     - 0
+     - 3,294
+   * - Repeaters and repair buffers
+     - 0
+     - 932
+     - 0
+     - 4,138
+   * - Hold buffers
+     - 0
+     - 3,413
+     - 0
+     - 6,933
+   * - Clock buffers
+     - 0
+     - 544
+     - 0
+     - 479
+   * - Clock delay buffers
+     - 0
+     - 0
+     - 0
+     - 45
+   * - Cells
+     - 21,453
+     - 25,871
+     - 14,069
+     - 27,925
+   * - Taps and end caps (not counted)
+     -
+     - 2,016
+     -
+     - 1,230
+
+The top's logic is the synthesized logic, with the three AND gates that gate
+the top chains' scan outputs. The cells that the top gains, 13,856 net, come
+from these steps.
+
+- Placement buffers every switching port of the die (2,080 inputs, 1,208
+  outputs and 6 scan ports) and adds 4,090 repeaters, 1,707 in the repair
+  inside timing-driven global placement and 2,383 in the repair of wires
+  over 100 um. The repair inside global placement also removes the 1,036
+  buffers of synthesis.
+- The clock tree stage adds 479 clock buffers, the slices' branch among
+  them, and 34 delay buffers. The balance on the global route and in the
+  first ECO round brings the delay buffers to 45, and the repairs of the
+  later stages add 48 repeaters.
+- Hold repair adds 6,933 buffers: 3,664 in the clock tree stage, 983 on the
+  global route and 845 and 1,441 in the two ECO rounds, the second of which
+  repairs to a 20 ps margin.
+
+Hold buffers are half of what the top adds and 13% of the slice. The next
+table gives what their chains end on and, for each kind, an estimate of how
+many are needed to meet hold at FF at sign-off's own requirement (the 8 ps
+hold uncertainty and no margin). The estimate takes each chain's own delay
+off the hold slack at the pin that it serves (``make hold-chains``, on the
+extracted wires). It leaves out the load that a chain puts on its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Chains end on
+     - Slice buffers
+     - Slice, needed
+     - Top buffers
+     - Top, needed
+   * - The scan input of the next flop of a chain
+     - 1,887
+     - about 73
+     - 5,161
+     - about 490
+   * - An input port's buffer or input register
+     - 1,210
+     - about 336
+     - 1,699
+     - about 601
+   * - A macro's write data, address, mask or enable
+     - 57
+     - about 32
+     -
+     -
+   * - Other pins
+     - 259
+     - about 26
+     - 73
+     - about 9
+   * - All
+     - 3,413
+     - about 467
+     - 6,933
+     - about 1,100
+
+The flow repairs hold with ``scan_en`` free, so every shift path from one flop
+to the next in a chain is a hold path with no logic in it. Of the top's
+3,473 such chains, about 445 would miss hold without their buffers. The
+others were added to reach the repair margin of 15 and 20 ps, which guards
+against the nets that the repairs estimate without wires and against the 4
+to 6 ps that flat timing loses inside a slice. On R17's extracted wires,
+about 3,000 of the top's shift chains keep hold without their buffers. The
+input ports of the top take their chains on the pins that lie only a
+strip's height from the slice pins that they feed, the south row's ``egr_``
+pins and the north row's ``ing_`` pins above all. Their minimum input delay of 0 counts from the mean clock arrival
+of the top's registers, and at FF the slices' flops are clocked after the
+top's (see `Clock budget`_). In the slice, the 50 ps hold of the macro
+inputs takes only 57 buffers, because each macro is clocked ahead of the
+flops that launch into it.
+
+The whole block as routed holds 8 x 25,871 + 27,925 = 234,893 cells and the
+72 macros, against the specification's figure of about 190,000 cells. As
+synthesized it held 8 x 21,453 + 14,069 = 185,693, and as placed, before the
+clock trees, 8 x 21,914 + 20,420 = 195,732. Of the 49,200 cells that
+implementation adds on balance, 34,237 are hold buffers (8 x 3,413 + 6,933). With hold
+repaired to sign-off's requirement alone, the estimate above would put the
+block at about 205,000 cells. The taps and end caps, 17,358 in all, are not
+counted.
+
 Pins
 ~~~~
 
@@ -665,6 +829,120 @@ register over 60 ps of clock slew at SS (R17). In R12 the branch reached the sli
 about 380 ps rather than the 230 ps planned, the rows were balanced but not
 the slices within a row, and the top's flops were balanced to the slice's own
 187 ps, which the slice's view puts at 166 ps; the flat skew was 123.7 ps.
+
+The tree of R17 was measured stage by stage on its extracted wires with
+``make clock-stages``. The first table follows the latest slice pin of each
+row, with the arrival at the input of each stage in ps, at SS unless the row
+says FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage
+     - North row (``u_slice0``)
+     - South row (``u_slice4``)
+   * - Root, a BUFx12f beside the clock pin
+     - 21.6
+     - 21.6
+   * - Trunk, three repeaters along the north strip on M6
+     - 55.3
+     - 55.3
+   * - Drop to the row channel, 130 um of M5 and one repeater
+     -
+     - 228.9
+   * - Junction above the middle vertical channel
+     - 167.2
+     - 270.2
+   * - Row, one or two repeaters on M6
+     - 202.7
+     - 296.1
+   * - Delay buffers, three for ``u_slice0`` and none for ``u_slice4``
+     - 279.9
+     -
+   * - Leaf beside the slice clock pin
+     - 363.1
+     - 358.3
+   * - Slice clock pin
+     - 389.9
+     - 386.8
+   * - Slice clock pin at FF
+     - 213.9
+     - 231.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Mean arrival
+     - SS
+     - FF
+   * - ``clk``, out of the 11 delay buffers at the root of the register tree
+     - 330.1
+     - 169.3
+   * - Top flops on ``clk``
+     - 565.0
+     - 297.8
+   * - ``axi_clk``, out of the 18 delay buffers at the root of its tree
+     - 487.2
+     - 251.5
+   * - Top flops on ``axi_clk``
+     - 566.7
+     - 292.0
+   * - Slice clock pins
+     - 383.3
+     - 217.9
+   * - Slice flops, the pin and the slice's own 165.8 or 107.1 ps
+     - 549.1
+     - 325.0
+   * - Slice flops less the top's ``clk`` flops
+     - -15.9
+     - +27.1
+
+The slices' branch reaches the slice pins in 375.5 to 389.9 ps at SS, against
+the 240 ps of the plan. Every path holds 9 to 11 buffers, whose cells take
+244 to 305 ps, and the wires with the port's drive take 74 to 141 ps. The
+plan's 190 ps for the route assumed a BUFx12f every 120 um on M7 at about
+30 ps, with 17 ps for its wire. The built branch differs in three ways.
+
+- Its wires are repeated every 80 um at most and run on M6, and the root,
+  the junction and the leaf are stages of their own. The farthest pin
+  (``u_slice7``, 464 um of path) therefore sees 9 buffers, each of 23 to
+  40 ps at SS.
+- The drop from the north strip to the row channel is one stage of 130 um on
+  M5 down the middle vertical channel, where no repeater can stand. Its wire
+  takes 72 ps, and the repeater at its foot 40 ps because of the slow edge
+  that it receives.
+- The north row's junction is reached 103 ps before the south row's, so each
+  north-row slice waits behind three or four BUFx4 delay buffers (82 to
+  116 ps). Of the south row, only ``u_slice5`` and ``u_slice6`` have one.
+
+The top's register trees are then delayed to meet the slices. Eleven delay
+buffers take 301 ps at the root of the ``clk`` tree and eighteen take 475 ps
+at the root of the ``axi_clk`` tree, so the top's flops come at 565.0 ps on
+the mean. That sets the flat insertion delay of 564.0 ps to the latest flop
+(R17), against the 590 ps limit.
+
+The balance holds at SS only. The delay buffers of the top's trees take about
+half their SS delay at FF, while the wires of the slices' branch and of the
+slice's own tree keep theirs. At FF the slices' flops therefore come 27.1 ps
+after the top's, where they are 15.9 ps ahead at SS. Every path from a port
+or a register of the top into a slice meets a hold requirement at FF that the
+balance at SS does not show, and the hold buffers at the top's input ports
+serve it (see `Cell count`_).
+
+A faster branch would change three things. If the slice pins were reached in
+the planned 240 ps, the slices' flops would come at about 406 ps, the balance
+would take about five of the delay buffers off each register tree, and the
+flat insertion delay would fall to about 420 ps, 170 ps inside the limit
+rather than 26 ps. Fewer delay buffers would also narrow the gap between the
+corners, and with it the hold buffers at the ports. The skew would not
+change, since the balance sets it. The branch could come near 240 ps with
+stages of 120 to 150 um on M7, the drop to the row channel on M7 too, and no
+leaf of its own where a row repeater can drive the slice pin, which takes the
+farthest path from 9 buffers to about 5. Revision A keeps its tree, which the
+revision B ECO must leave frozen, so this is a plan for a later stepping. It
+has not been built.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -900,15 +1178,22 @@ will.
    * - Hold buffers at the macros
      - Before the tree, hold misses by up to 11 ps at the macros. After
        routing, hold is +8.2 ps at FF, and the tree and hold repair added
-       3,957 cells
-     - R02, R10
+       3,957 cells. Of the routed slice's 3,413 hold buffers, 57 serve the
+       macro inputs (see `Cell count`_)
+     - R02, R10, R14
+   * - Cells of the block
+     - 25,871 a slice and 27,925 at the top as routed, 234,893 with the
+       eight slices, and 72 macros (see `Cell count`_)
+     - R14, R17
    * - Insertion delay and skew
      - Slice alone: 187.0 ps at SS and 26.3 ps of skew. Flat: 564.0 ps from
        the pin to the latest flop, 155.0 ps inside a slice, 535.9 ps for
        ``axi_clk``, and 64.7 ps of skew over the ``clk`` flops (80.2 ps in
        R14, 123.7 ps in R12). The first ECO round delayed the top's flops by
        about 46 ps to meet the slices, whose branch read 20 ps later on the
-       extracted wires than on the global route
+       extracted wires than on the global route. The slice clock pins are
+       reached in 383.3 ps at SS on the mean, against the plan's 240 ps (see
+       `Clock budget`_)
      - R10, R17
    * - Slice port budgets
      - Flat timing of the routed block meets setup with +10.6 ps at SS

@@ -183,3 +183,12 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 (router); 0 beyond stock markers; LVS pass
      - 3,764 (top cells)
+   * - `R20 <R20-release-reva.rst>`_
+     - both levels of revision A, ``signoff run --release``, outline goals
+     - sign-off at the release bars: SIGNOFF PASS lag_slice and lag_top
+     - +46.7 slice, +16.7 top
+     - 0
+     - +8.2 slice, +16.1 top
+     - 0
+     - 0 beyond stock markers; LVS pass
+     - 3,500 (slice cells), 3,764 (top cells)

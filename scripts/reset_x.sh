@@ -9,16 +9,16 @@ usage() {
 }
 
 mode=${1:-all}
-rtl_dir=rtl
+rtl_dir=${RESET_X_RTL:-rtl}
 slice_netlist=
 top_netlist=
 case $mode in
   all | netlist) slice_netlist=${2:-}; top_netlist=${3:-} ;;
-  rtl) rtl_dir=${2:-rtl} ;;
+  rtl) rtl_dir=${2:-$rtl_dir} ;;
   *) usage ;;
 esac
 
-out=build/checks/reset_x
+out=${RESET_X_DIR:-build/checks/reset_x}
 mkdir -p "$out"
 start=$SECONDS
 runs=0

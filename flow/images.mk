@@ -1,0 +1,42 @@
+# Layout pictures of the final databases
+
+IMAGE_DIR := doc/images
+IMAGE_LOG_DIR := build/images
+IMAGE_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+
+# Name the databases by their absolute paths, which no rule of the flow
+# makes, so that drawing a picture never runs a stage again. A missing
+# database stops make.
+IMAGE_SLICE_DB = $(abspath $(SLICE_DIR)/6_final.odb)
+IMAGE_TOP_DB = $(abspath $(TOP_DIR)/final.odb)
+
+IMAGES := $(addprefix $(IMAGE_DIR)/,lag_slice_place.png lag_slice_final.png lag_top_place.png lag_top_final.png)
+
+.PHONY: images
+images: $(IMAGES)
+
+# Draw one picture with the settings given, and check that it was written
+define draw_image
+	@mkdir -p $(IMAGE_LOG_DIR)
+	@rm -f $@
+	@echo "images: drawing $@"
+	@$(1) IMAGE_OUT=$@ $(IMAGE_GUI) $(2) > $(IMAGE_LOG_DIR)/$(notdir $(@:.png=.log)) 2>&1 \
+	  || { tail -n 20 $(IMAGE_LOG_DIR)/$(notdir $(@:.png=.log)); echo "images: $@ FAILED"; exit 1; }
+	@test -s $@ || { echo "images: $@ was not written, see $(IMAGE_LOG_DIR)/$(notdir $(@:.png=.log))"; exit 1; }
+	@echo "images: wrote $@ ($$(wc -c < $@) bytes)"
+endef
+
+# Slice: its cells, and the cells added for a purpose with the clock tree
+$(IMAGE_DIR)/lag_slice_place.png: $(IMAGE_SLICE_DB) flow/slice_image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_VIEW=cells IMAGE_WIDTH=340,flow/slice_image.tcl)
+
+$(IMAGE_DIR)/lag_slice_final.png: $(IMAGE_SLICE_DB) flow/slice_image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_VIEW=kinds IMAGE_WIDTH=480,flow/slice_image.tcl)
+
+# Top: its cells and slices, and the same with the slices' macros, the
+# cells by kind and the slices' clock branch
+$(IMAGE_DIR)/lag_top_place.png: $(IMAGE_TOP_DB) flow/top/image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_VIEW=cells IMAGE_WIDTH=800,flow/top/image.tcl)
+
+$(IMAGE_DIR)/lag_top_final.png: $(IMAGE_TOP_DB) $(IMAGE_SLICE_DB) flow/top/image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_SLICE_DB=$(IMAGE_SLICE_DB) IMAGE_VIEW=kinds IMAGE_WIDTH=1000,flow/top/image.tcl)

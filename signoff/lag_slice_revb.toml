@@ -1,0 +1,101 @@
+# Lookup slice, revision B: the COMMIT window ECO on the routed revision A slice
+include = "signoff/lag_slice.limits.toml"
+design = "designs/lag_slice_revb.json"
+
+[files]
+synth = "build/revb/lag_slice/1_synth.v"
+odb = "build/revb/lag_slice/6_final.odb"
+gds = "build/revb/lag_slice/6_final.gds"
+
+# The ECO keeps revision A's macros, pins, outline and clock tree, and moves
+# no cell of it
+[frozen]
+start = "build/lag_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["window_match_q_reg", "window_next_q_reg"]
+reason = "the two COMMIT window registers are new, clocked from an existing leaf net of the tree"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lag_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lag_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# The slice's budgets are the top's plus 150 ps for the top's port buffer,
+# its M7 route to the slice pin and the clock offset between the levels
+[[timing.port]]
+name = ["ing_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["egr_*", "cpy_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.70]
+
+# Broadcast and reset come from top registers, replies go to top registers
+[[timing.port]]
+name = ["bc_*", "rst"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rp_*"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.15]
+output_ns = [0.0, 3.15]
