@@ -11,6 +11,7 @@ include flow/checks.mk
 include flow/revb.mk
 include flow/reports.mk
 include flow/images.mk
+include flow/tests.mk
 
 # Hold the placed slice to its floorplan and scan targets
 check-floorplan: build/lag_slice/4_place.odb

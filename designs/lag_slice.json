@@ -65,7 +65,8 @@
       "+test=migrate",
       "+test=edges",
       "+test=erratum",
-      "+test=regs"
+      "+test=regs",
+      "+test=saturation"
     ],
     "instance": "dut.u_slice0"
   },

@@ -77,7 +77,8 @@
       "+test=migrate",
       "+test=edges",
       "+test=erratum",
-      "+test=regs"
+      "+test=regs",
+      "+test=saturation"
     ]
   },
   "macros": [

@@ -44,8 +44,14 @@ case. Where that run does not exist yet, the row says so.
        stalls with the bucket split.
      - Serious
      - Only a lookup that read the bucket as migrating counts as a match.
-     - Pipeline model in ``make model`` (run R05). The revision B testbench
-       case is not yet covered, because revision B is not built.
+     - Pipeline model in ``make model`` (run R05, and again in R22). Revision
+       B's ``test=erratum`` resumes a stalled entry with lookups of the bucket
+       in every cycle in the seven slices that have committed, and the COMMIT
+       completes (R22). That run cannot fail on the unqualified compare,
+       because the sequencer keeps each slice's commit bit once set and
+       ignores the later active replies of committed slices: with the
+       qualifier removed, the bench still passes. Only a slice-level bench
+       that watches ``rp_active`` would catch it, and none exists.
    * - DR-3
      - A lookup reads the bucket at the write edge of a COMMIT whose write is
        suppressed, but the bypass forwards the new slot. That lookup takes the
@@ -55,7 +61,10 @@ case. Where that run does not exist yet, the row says so.
        gate sits upstream of that one net.
      - Pipeline model in ``make model`` (run R05). ``test=erratum`` in
        revision A replays a COMMIT against lookups of its bucket at every
-       offset around its write edge. Revision B is not built yet.
+       offset around its write edge. In revision B the same test expects the
+       lookups at the write edge and one edge later to return the old
+       destination when the COMMIT is suppressed, and it fails on a copy
+       whose bypass takes its hit from the request instead (R22).
    * - DR-4
      - A bucket is committed in slices 0 to 6 and still migrating in slice 7.
        A new push arms it again everywhere and sends slices 0 to 6 back to the

@@ -220,8 +220,9 @@ Hand-off views
 --------------
 
 Both revisions are delivered at both levels. ``make handoff`` builds the views
-from a clean checkout into ``build/handoff/``, one folder for each level and
-revision.
+from a clean checkout into ``build/handoff/reva/`` and ``build/handoff/revb/``,
+with a folder for each level and a ``manifest.txt`` that lists every file with
+its MD5 sum and contents.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,8 @@ revision.
    * - LEF
      - Abstract with pins, obstructions and the M9 supply pins
    * - Liberty
-     - Timing model at the slow (SS) and fast (FF) corners, one file each
+     - Timing model at the slow (SS), typical (TT) and fast (FF) corners, one
+       file each
    * - Netlist
      - Verilog of the routed design, scan chains included
    * - SPEF
@@ -260,8 +262,43 @@ timing the customer's failover qualification has measured.
 Revision B is the same design with a functional ECO. Each slice compares the
 COMMIT's bucket with the lookups that have read it as migrating but not yet
 set its activity bit. A match suppresses the write and reports the bucket as
-active, and the sequencer retries in its next round. Ports, registers, pins,
-outline and clock tree are the same as in revision A, so the two sets of views
-are interchangeable in the chip. The change alters timing that the failover
-qualification has measured, so revision B belongs to the next stepping. Both
-levels of revision B go through sign-off again.
+active, and the sequencer retries in its next round. The change alters timing
+that the failover qualification has measured, so revision B belongs to the
+next stepping. Both levels of revision B go through sign-off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Views
+     - ``build/handoff/reva``
+     - ``build/handoff/revb``
+   * - Block ports, pins and outline
+     - as listed above
+     - the same
+   * - Slice ports, pins and outline
+     - as in the slice LEF
+     - the same
+   * - Slice registers
+     - 3,816 scan flops
+     - 3,818: ``window_match_q`` and ``window_next_q`` added beside the
+       bucket write enables
+   * - Scan chains
+     - 35, the slice chains 954 flops each
+     - 35. Chain 2 of each slice (block chains 2, 6, 10, 14, 18, 22, 26 and
+       30) is two flops longer, 956
+   * - Clock tree
+     - as built
+     - the same; the two registers hang on an existing leaf net
+   * - Top layout
+     - as built
+     - the same database, with the revision B slices merged into its GDS
+
+No signal changes at the block's ports. To move from revision A to revision B
+you must take the new GDS, netlists and Liberty views of both levels, and rerun
+your chip timing with them, your LVS and DRC on the merged GDS, and your scan
+pattern generation, because eight chains grow by two flops. The floorplan,
+pin assignment, power grid and clock connection need no change.

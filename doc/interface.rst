@@ -426,8 +426,10 @@ are internal to ``lag_top``.
    * - 7
      - COMMIT
      - If the activity bit is clear, write state stable with cur and next
-       both set to ``bc_data[5:0]``, else leave the slot unchanged
-     - ``rp_active`` is the activity bit
+       both set to ``bc_data[5:0]``, else leave the slot unchanged. In
+       revision B a lookup in the COMMIT window also leaves it unchanged
+     - ``rp_active`` is the activity bit. In revision B it is also set by
+       a lookup in the COMMIT window
 
 The broadcast inputs are registered at edge t. The activity bit that QUERY and
 COMMIT read is the value after edge t, and ``rp_valid`` and ``rp_active`` are
@@ -464,6 +466,11 @@ Collisions in a slice
        edges before the COMMIT's write edge (revision A)
      - The COMMIT writes, and the lookup returns the old destination. This is
        the revision A erratum (see `Revision A erratum`_).
+   * - The same in revision B, with the slot read as migrating
+     - The COMMIT is suppressed and its reply is active (see `Revision B
+       COMMIT window`_).
+   * - The same in revision B, with the slot read as stable
+     - The COMMIT writes, as in revision A.
 
 From the top's ports, lookups of one entry see a table write in acceptance
 order. Each result reflects the entry either before or after the write, and once
@@ -788,7 +795,8 @@ Migration and packet order
 
 In each slice, for a bucket that migrates from destination A to B, every lookup
 that returns A is at least AGE_INTERVAL cycles before the first lookup that
-returns B, except in the window of the revision A erratum.
+returns B, except in the window of the revision A erratum. Revision B has no
+such exception.
 
 Revision A erratum
 ~~~~~~~~~~~~~~~~~~
@@ -799,6 +807,26 @@ destination. If a COMMIT broadcast registered at edge t meets a lookup of the
 same bucket accepted at edge a with t = a+4, a+5 or a+6, the lookup returns the
 old destination and the next lookup of the bucket can return the new one at
 once. The CANCEL and MAX_ROUNDS rules are unaffected.
+
+Revision B COMMIT window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B closes the erratum. A COMMIT broadcast registered at edge t in a
+slice is suppressed, and that slice replies active to it, when a lookup of
+the same bucket accepted at edge a, with t = a+4, a+5 or a+6, read the slot
+as migrating. Such a lookup reads the slot at edge a+5, one edge before to one
+edge after edge t, and sets the activity bit at edge a+7, too late for the
+COMMIT's own check. The slot then stays migrating and no lookup returns the
+new destination. The sequencer counts the active reply like any other, sends
+CLEAR and commits the entry in a later round, after a full aging interval.
+
+The compare judges the slot by its raw stored state bits: any state other than
+stable (00) counts as migrating, including a stable slot with one flipped
+state bit that SEC-DED would correct. A lookup with ``res_error`` set for its
+group or bucket range reads no slot and never counts. A slice whose copy is
+already stable never blocks a COMMIT with ordinary traffic, so a partly
+committed bucket can still complete. QUERY, CLEAR, WR_BUCKET and every other
+op behave as in revision A, and the reply is presented at the same edge.
 
 Recovery after a core reset
 ---------------------------

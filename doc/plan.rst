@@ -308,6 +308,62 @@ outlines and the clock tree stay frozen, and the new flops join existing clock
 leaves and scan chains. The ECO is a script on the routed revision A database,
 and its RTL change is a patch that make applies to a copy.
 
+Revision B as built
+^^^^^^^^^^^^^^^^^^^
+
+The RTL change (``eco/revb_rtl.patch``) compares the COMMIT's bucket
+(``bc_addr_q``) with the buckets of the lookups at I4, I5 and I6 in the cycle
+that follows the COMMIT's own edge t. The lookups at I5 and I6 have read their
+slots at edges t and t-1. Their match, qualified by a migrating state, is
+registered in ``window_match_q``. The lookup at I4 reads its slot at edge
+t+1, so its bucket match is registered in ``window_next_q`` and qualified
+after that edge by the state that it has just read. After edge t+1 the
+COMMIT is blocked by the activity bit, by ``window_match_q``, or by
+``window_next_q`` with the I5 slot read as migrating. The block feeds the
+same net as the activity bit, which drives each bank's write enable, so the
+collision bypass never forwards a suppressed COMMIT, and it sets
+``rp_active`` on the reply. The state is judged by its two raw stored bits,
+since the I5 lookup's slot is not yet decoded.
+
+The ECO (``flow/slice_eco.tcl``, make target ``revb-slice-eco``) reads the
+routed revision A slice with its extracted parasitics and finds each signal by
+query: ``bc_addr_q`` as the registers that take ``bc_addr`` through the input
+buffers, the I4 bucket as what the I5 bucket registers take, the I5 slot as
+what ``i6_slot`` registers take, and the inverted activity bit as the one
+input net that the four bucket write-enable drivers share. It builds the
+gates, names the two registers as synthesis names them, places each cell at
+the middle of the cells it connects to, and legalizes them with every other
+cell locked. The COMMIT's bucket is taken through a buffer beside each of its
+registers: their outputs also feed the activity decode, and a first build
+without those buffers missed setup by 18.7 ps on the extracted wires. The new
+registers hang on the leaf net of the nearest register on the ungated tree
+and go into that register's scan chain ahead of it. Only the nets whose pins
+changed are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Cells added, removed, resized, moved
+     -
+     - 77, 0, 0, 0 (limits 150 added, 400 moved)
+   * - Nets routed again
+     -
+     - 141
+   * - Setup WNS at SS, hold WNS at FF
+     - +46.7 ps, +8.2 ps
+     - +45.8 ps, +7.6 ps
+   * - Cells (without taps and fill)
+     - 25,871
+     - 25,948
+
+The 77 cells are 33 two-input XOR or XNOR gates and 12 OR and NOR gates for
+the three 11-bit compares, 11 tap buffers, 2 scan flops, and 19 gates for the
+COMMIT decode, the qualification, the write-enable gate and the reply. The
+timing repair of the stage added nothing. The figures come from R21.
+
 Clocks, resets and test
 -----------------------
 

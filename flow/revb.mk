@@ -20,6 +20,12 @@ $(REVB_SRC)/.patched: $(REVB_PATCHES) $(wildcard rtl/* tb/* tb/models/* model/*)
 	done
 	@touch $@
 
+# A stamp that changes only with the patched RTL's content, so that a change
+# of the bench alone does not synthesize the slice again
+$(REVB_DIR)/rtl.md5: $(REVB_SRC)/.patched
+	@cat $(REVB_SRC)/rtl/* | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Revision B slice: the ECO on the routed revision A slice
 
 REVB_SLICE_DIR := $(REVB_DIR)/lag_slice
@@ -44,7 +50,7 @@ define revb_stage
 endef
 
 # The patched RTL synthesized alone, for the equivalence of the ECO
-$(REVB_SLICE_DIR)/1_synth.v: $(REVB_SRC)/.patched flow/synth.tcl flow/settings.tcl
+$(REVB_SLICE_DIR)/1_synth.v: $(REVB_DIR)/rtl.md5 flow/synth.tcl flow/settings.tcl
 	$(call revb_stage,synth,RTL_FILES="$(REVB_SLICE_RTL)" INCLUDES="$(REVB_SRC)/rtl" DEFINES="$(SLICE_DEFINES)" yosys -c flow/synth.tcl)
 
 # The change on the routed revision A slice, routed again where it touched

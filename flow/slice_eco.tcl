@@ -503,7 +503,7 @@ proc legalize_changes {old_insts} {
 
 # Take the wires off every net whose pins changed or moved since a snapshot,
 # and route them. Returns the count of nets routed again.
-proc route_changes {old_nets changed round} {
+proc route_changes {old_nets changed} {
   global report_dir route_iterations min_routing_layer max_routing_layer min_clock_layer out_dir
   set rerouted 0
   foreach net [[ord::get_db_block] getNets] {
@@ -524,66 +524,41 @@ proc route_changes {old_nets changed round} {
       incr rerouted
     }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
-  check_antennas -report_file $report_dir/eco_antennas_$round.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $report_dir/eco_antennas.rpt
   set violations [detailed_route_num_drvs]
   if {![design_is_routed]} {
     write_db $out_dir/6_route_failed.odb
-    fail "eco: some nets are not routed in round $round"
+    fail "eco: some nets are not routed"
   }
   if {$violations > 0} {
     write_db $out_dir/6_route_failed.odb
-    fail "eco: $violations router violations in round $round, see $report_dir/eco_drc_$round.rpt"
+    fail "eco: $violations router violations, see $report_dir/eco_drc.rpt"
   }
   return $rerouted
 }
 
 # Repair what the change made worse. The routed slice met setup with
 # 46.7 ps and hold with 8.2 ps (R14), so these margins touch only the new
-# paths. New nets have no wires yet, so a second round repairs again on the
-# extracted wires if the first leaves a miss.
+# paths. The new nets have no wires yet, and the finish stage times them
+# once extracted.
 report_stage_paths eco_edit
 puts "eco: after the edit: [join [timing_lines] {; }]"
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
 set eco_setup_margin 20
 set eco_hold_margin 5
-proc repair_round {setup_margin hold_margin} {
-  global hold_cells dont_use
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $dont_use
-}
-repair_round $eco_setup_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $dont_use
 set changed_insts [legalize_changes $old_insts]
-set rerouted [route_changes $old_nets $changed_insts 1]
-set rounds 1
 
-# Extract the routed wires as the finish stage does, and repair again on
-# them where setup or hold is missed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco_round1.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out_dir/eco_round1.spef
-}
-report_stage_paths eco_round1
-lassign [stage_slack] setup_wns setup_tns hold_wns
-puts "eco: round 1 extracted: [join [timing_lines] {; }]"
-lappend before_round2 "round 1 extracted: setup WNS [format %.1f $setup_wns] ps, hold WNS [format %.1f $hold_wns] ps"
-if {$setup_wns < 0 || $hold_wns < 0} {
-  global_route -start_incremental
-  lassign [snapshot] round_insts round_nets
-  repair_round 5 2
-  set round_changed [legalize_changes $round_insts]
-  incr rerouted [route_changes $round_nets $round_changed 2]
-  dict for {name -} $round_changed {
-    dict set changed_insts $name 1
-  }
-  set rounds 2
-}
+# Route, and write the database before anything extracts it: extraction
+# drops the router's patches
+set rerouted [route_changes $old_nets $changed_insts]
 write_db $out_dir/6_route.odb
 
 # Count the change against the revision A slice
@@ -612,7 +587,6 @@ dict for {name -} $old_insts {
 }
 set lines [lmap line $before { string cat "before: " $line }]
 lappend lines "cells added $added, removed $removed, resized $resized, moved $moved"
-lappend lines {*}$before_round2
-lappend lines "nets routed again $rerouted in $rounds rounds, router violations 0"
+lappend lines "nets routed again $rerouted, router violations 0"
 lappend lines "new registers on clock leaf [$leaf getName], scan chain ahead of [$anchor getName]"
 write_stage_summary eco $lines

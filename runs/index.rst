@@ -183,6 +183,15 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 (router); 0 beyond stock markers; LVS pass
      - 3,764 (top cells)
+   * - `R19 <R19-test-debts.rst>`_
+     - testbench of both levels (revision A RTL)
+     - bench, coverage and mutants; two tests outside the sign-off bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
    * - `R20 <R20-release-reva.rst>`_
      - both levels of revision A, ``signoff run --release``, outline goals
      - sign-off at the release bars: SIGNOFF PASS lag_slice and lag_top

@@ -26,7 +26,20 @@ step() {
 # Function checks of both levels, beside the flow
 function_checks() {
   step top_function signoff run signoff/lag_top.toml -D slice_views=build/lag_top/abstract -j 4 --only lock,design,bench,coverage,mutants --out "$out/top_function"
-  step slice_function signoff run signoff/lag_slice.toml -j 4 --only lock,design,bench,mutants --out "$out/slice_function"
+  step slice_function signoff run signoff/lag_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/slice_function"
+}
+
+# Bench runs outside the sign-off bench: SEC-DED through the bucket bank
+# backdoor, and the activity bit of every bucket
+bench_checks() {
+  step tests make tests
+}
+
+# Function checks of revision B, on the patched sources
+revb_checks() {
+  step revb_sources make revb-sources
+  step revb_slice_function signoff run signoff/lag_slice_revb.toml -j 2 --only lock,design,bench --out "$out/revb_slice_function"
+  step revb_top_function signoff run signoff/lag_top_revb.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/revb_top_function"
 }
 
 # Slice flow through global placement, then the top on its abstract
@@ -39,6 +52,8 @@ flow_checks() {
 }
 
 function_checks &
+bench_checks &
+revb_checks &
 flow_checks &
 wait
 
@@ -46,4 +61,4 @@ passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: failed steps: $(grep -l fail "$out"/*.result | xargs -r -n1 basename | sed 's/.result//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

@@ -17,7 +17,7 @@ gds = "build/revb/lag_top/final.gds"
 
 # Revision B changes nothing of the top but the slices inside it
 [frozen]
-start = "build/lag_top/final.odb"
+start = "build/lag_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the top of revision B is revision A's routed top"
 

@@ -2008,6 +2008,9 @@
       "regs": test_id = 7;
       "migrate": test_id = 8;
       "erratum": test_id = 9;
+      "secded": test_id = 10;
+      "saturation": test_id = 11;
+      "activity": test_id = 12;
       default: begin
         fail($sformatf("unknown test %s", name));
         test_id = -1;
@@ -2067,5 +2070,631 @@
   initial begin
     wait (test_id == 9);
     test_erratum();
+    test_done = 1;
+  end
+
+  // ------------------------------------------------------------------
+  // Bucket bank backdoor and bucket sweeps
+  // ------------------------------------------------------------------
+
+  // The plan of kept and flipped bits of every bank and word, which the
+  // backdoor bound into each bucket bank applies in the selected slices.
+  // Only the bench of make test-secded holds the backdoor.
+  int backdoor_count = 0;
+  int backdoor_applied = 0;
+  logic [7:0] backdoor_slices = 8'd0;
+  logic [63:0] backdoor_keep [4][128];
+  logic [63:0] backdoor_value [4][128];
+
+  task automatic backdoor_apply(input logic [7:0] slice_mask);
+    int expected;
+    expected = 4 * $countones(slice_mask);
+    backdoor_slices = slice_mask;
+    backdoor_applied = 0;
+    backdoor_count++;
+    @(negedge clk);
+    if (backdoor_applied != expected) begin
+      fail($sformatf("bench: the backdoor reached %0d of %0d bucket banks (it is compiled only by make test-secded)",
+                     backdoor_applied, expected));
+    end
+  endtask
+
+  task automatic backdoor_clear_plan();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int w = 0; w < 128; w++) begin
+        backdoor_keep[bank][w] = '1;
+        backdoor_value[bank][w] = '0;
+      end
+    end
+  endtask
+
+  // Check bits of a slot as the specification defines them
+  int code_positions [14] = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18, 19};
+
+  function automatic logic [19:0] coded_slot(input logic [13:0] data);
+    logic [5:0] check;
+    check = 6'd0;
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 14; i++) begin
+        if (((code_positions[i] >> k) & 1) != 0) begin
+          check[k] = check[k] ^ data[i];
+        end
+      end
+    end
+    check[5] = ^{data, check[4:0]};
+    return {check, data};
+  endfunction
+
+  function automatic logic [13:0] fill_data(input int bucket);
+    return {2'b00, 6'((bucket * 11 + 7) % 64), 6'((bucket * 5 + 1) % 64)};
+  endfunction
+
+  function automatic int slot_bucket(input int bank, input int word, input int slot);
+    return 512 * slot + 4 * word + bank;
+  endfunction
+
+  // Write every bucket word of every slice, and give the model each value
+  task automatic backdoor_fill();
+    logic [63:0] word;
+    int bucket;
+    $display("filling every bucket word of every slice through the backdoor, edge %0d", edge_no);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int w = 0; w < 128; w++) begin
+        word = {4'($urandom), 60'd0};
+        for (int slot = 0; slot < 3; slot++) begin
+          bucket = slot_bucket(bank, w, slot);
+          word[20*slot +: 20] = coded_slot((bucket < BUCKETS) ? fill_data(bucket) : 14'($urandom));
+        end
+        backdoor_keep[bank][w] = '0;
+        backdoor_value[bank][w] = word;
+      end
+    end
+    backdoor_apply(8'hFF);
+    for (int b = 0; b < BUCKETS; b++) begin
+      void'(add_version(TBUCKET, b, {50'd0, fill_data(b)}, edge_no, edge_no));
+    end
+  endtask
+
+  // Keys whose hashes fall on each bucket of a hashed group of size 64
+  logic [127:0] offset_key [64];
+
+  task automatic make_offset_keys();
+    for (int o = 0; o < 64; o++) begin
+      offset_key[o] = key_for_hash({6'(o), 26'($urandom)}, {$urandom, $urandom, $urandom});
+      if (crc32(offset_key[o]) >> 26 != 32'(o)) begin
+        fail($sformatf("bench: no key found for bucket offset %0d", o));
+      end
+    end
+  endtask
+
+  // Hashed groups 0 to BUCKETS/64 - 1 over 64 buckets each
+  task automatic setup_sweep_groups();
+    for (int j = 0; j < BUCKETS / 64; j++) begin
+      write_group(j, 64 * j, 64, 1);
+    end
+  endtask
+
+  // Look every bucket up once in every slice. The slices share the key, so
+  // slice s takes the hashed group 2s ahead of slice 0.
+  task automatic sweep_buckets();
+    use_fixed_key = 1;
+    @(posedge clk);
+    for (int i = 0; i < BUCKETS; i++) begin
+      fixed_key = offset_key[i % 64];
+      for (int s = 0; s < 8; s++) begin
+        ingress(s, (i / 64 + 2 * s) % (BUCKETS / 64), 100);
+      end
+      @(posedge clk);
+    end
+    traffic_off();
+    drain();
+    use_fixed_key = 0;
+  endtask
+
+  // Look each bucket of a list up in every slice, one bucket a cycle
+  task automatic sweep_list(input int buckets [$], input int passes);
+    int b;
+    use_fixed_key = 1;
+    @(posedge clk);
+    for (int i = 0; i < passes * buckets.size(); i++) begin
+      b = buckets[i % buckets.size()];
+      fixed_key = offset_key[b % 64];
+      for (int s = 0; s < 8; s++) begin
+        ingress(s, b / 64, 100);
+      end
+      @(posedge clk);
+    end
+    traffic_off();
+    drain();
+    use_fixed_key = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // secded: stored words with one and two flipped bits at every position
+  // of the bucket word, in every bank and every slice
+  // ------------------------------------------------------------------
+
+  // The bit at a distance from bit p within its field, which is a slot or
+  // the four bits above the slots
+  function automatic int partner_bit(input int p, input int distance);
+    int first;
+    int width;
+    first = (p < 60) ? 20 * (p / 20) : 60;
+    width = (p < 60) ? 20 : 4;
+    return first + (p - first + distance) % width;
+  endfunction
+
+  // Half the words of a bank hold one flip at each position and half hold
+  // two. The second pass swaps the halves and pairs each bit with another
+  // partner.
+  function automatic logic [63:0] flip_mask(input int pass, input int bank, input int word);
+    int index;
+    int p;
+    index = (word + 16 * bank) % 128;
+    p = index % 64;
+    if ((index >= 64) == (pass == 0)) begin
+      return (64'd1 << p) | (64'd1 << partner_bit(p, (pass == 0) ? 1 : 7));
+    end
+    return 64'd1 << p;
+  endfunction
+
+  // Move every word from the flips of one pass to those of another (-1 is
+  // none), and give the model the error in each slot
+  task automatic backdoor_flips(input int from_pass, input int to_pass);
+    logic [63:0] flips;
+    logic [19:0] slot_flips;
+    int bucket;
+    int count;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int w = 0; w < 128; w++) begin
+        backdoor_keep[bank][w] = '1;
+        backdoor_value[bank][w] = ((from_pass >= 0) ? flip_mask(from_pass, bank, w) : 64'd0) ^
+                                  ((to_pass >= 0) ? flip_mask(to_pass, bank, w) : 64'd0);
+      end
+    end
+    backdoor_apply(8'hFF);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int w = 0; w < 128; w++) begin
+        flips = (to_pass >= 0) ? flip_mask(to_pass, bank, w) : 64'd0;
+        for (int slot = 0; slot < 3; slot++) begin
+          bucket = slot_bucket(bank, w, slot);
+          if (bucket >= BUCKETS) begin
+            continue;
+          end
+          slot_flips = flips[20*slot +: 20];
+          count = $countones(slot_flips);
+          void'(add_version(TBUCKET, bucket, {46'd0, 2'((count == 0) ? 0 : ((count == 1) ? 1 : 3)), 2'd0,
+                                              fill_data(bucket)}, edge_no, edge_no));
+        end
+      end
+    end
+  endtask
+
+  // A slot that a migration armed is returned by the backdoor to stable
+  // with these flipped bits (-1 is none). A lookup sets the activity bit
+  // only where the state decodes as migrating, so never after a corrected
+  // flip, and after two flips where the raw state bits are not 00. With
+  // MAX_ROUNDS 1 each entry then commits or stalls.
+  int state_flips [8][2] = '{'{-1, -1}, '{12, -1}, '{13, -1}, '{14, -1}, '{0, 1}, '{12, 0}, '{13, 5}, '{12, 13}};
+  bit state_active [8] = '{0, 0, 0, 0, 0, 1, 1, 1};
+
+  task automatic state_bit_migrations();
+    int buckets [$];
+    int b;
+    int bank;
+    int word;
+    int slot;
+    int flips;
+    int expected_stalls;
+    int first_stalled;
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    logic [19:0] stored;
+
+    $display("state bits of armed slots returned to stable, edge %0d", edge_no);
+    reg_write(A_AGE, 32'd1000, OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd1, OKAY);
+    expected_stalls = 0;
+    first_stalled = -1;
+    for (int slot_number = 0; slot_number < 2; slot_number++) begin
+      for (int bank_number = 0; bank_number < 4; bank_number++) begin
+        for (int c = 0; c < 8; c++) begin
+          b = slot_bucket(bank_number, 100 + c, slot_number);
+          buckets.push_back(b);
+          push(b, current_dest(b), (current_dest(b) + 32) % 64);
+          if (state_active[c]) begin
+            expected_stalls++;
+            if (first_stalled < 0) begin
+              first_stalled = b;
+            end
+          end
+        end
+      end
+    end
+    start_sequencer();
+
+    // These slots break the packet-order rule on purpose
+    foreach (buckets[i]) begin
+      order_stop(buckets[i]);
+    end
+
+    // Rewrite the slots well after the arming scan and well before the QUERYs
+    wait_until(start_issue_edge + 400);
+    backdoor_clear_plan();
+    foreach (buckets[i]) begin
+      b = buckets[i];
+      bank = b % 4;
+      word = (b / 4) % 128;
+      slot = b / 512;
+      stored = coded_slot({2'b00, 6'(stage_new[b]), 6'(stage_old[b])});
+      flips = 0;
+      for (int k = 0; k < 2; k++) begin
+        if (state_flips[word - 100][k] >= 0) begin
+          stored[state_flips[word - 100][k]] = ~stored[state_flips[word - 100][k]];
+          flips++;
+        end
+      end
+      backdoor_keep[bank][word] = backdoor_keep[bank][word] & ~(64'hF_FFFF << (20 * slot));
+      backdoor_value[bank][word] = backdoor_value[bank][word] | (64'(stored) << (20 * slot));
+    end
+    backdoor_apply(8'hFF);
+    foreach (buckets[i]) begin
+      b = buckets[i];
+      flips = 0;
+      for (int k = 0; k < 2; k++) begin
+        flips += (state_flips[((b / 4) % 128) - 100][k] >= 0) ? 1 : 0;
+      end
+      void'(add_version(TBUCKET, b, {46'd0, 2'((flips == 0) ? 0 : ((flips == 1) ? 1 : 3)), 4'd0,
+                                     6'(stage_new[b]), 6'(stage_old[b])}, edge_no, edge_no));
+      set_dead(TBUCKET, b, stage_commit_version[b]);
+      stage_commit_version[b] = add_version(TBUCKET, b, {50'd0, 2'd0, 6'(stage_new[b]), 6'(stage_new[b])},
+                                            edge_no, NEVER);
+    end
+    sweep_list(buckets, 3);
+
+    // Stable slots commit and the others stall
+    wait_round_end(4000, staged_count, stalled_count, seen_edge);
+    $display("round over at edge %0d: %0d staged, %0d stalled", edge_no, staged_count, stalled_count);
+    if (staged_count != expected_stalls || stalled_count != expected_stalls) begin
+      fail($sformatf("after the round %0d staged and %0d stalled, expected the %0d slots whose raw state is migrating",
+                     staged_count, stalled_count, expected_stalls));
+    end
+    foreach (buckets[i]) begin
+      b = buckets[i];
+      if (!state_active[((b / 4) % 128) - 100]) begin
+        set_must(TBUCKET, b, stage_commit_version[b], seen_edge);
+        staged[b] = 0;
+        stage_armed[b] = 0;
+      end
+    end
+    lag_model::irq_status = lag_model::irq_status | 4'h9;
+    wait_cycles(150);
+    reg_expect(A_STALLED, 32'h8000_0000 | 32'(first_stalled));
+    check_ecc_registers();
+    sweep_list(buckets, 1);
+
+    // The stalled entries were never committed
+    foreach (buckets[i]) begin
+      b = buckets[i];
+      if (state_active[((b / 4) % 128) - 100]) begin
+        cancel(b, OKAY);
+      end
+    end
+    expect_seq(0, 0);
+    sweep_list(buckets, 1);
+    check_ecc_registers();
+  endtask
+
+  task automatic test_secded();
+    power_on_reset();
+    make_offset_keys();
+    setup_sweep_groups();
+    backdoor_fill();
+    reg_write(A_IRQ_ENABLE, 32'h6, OKAY);
+    simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+
+    $display("every bucket with its check bits intact, edge %0d", edge_no);
+    sweep_buckets();
+    check_ecc_registers();
+    if (irq !== 1'b0) begin
+      fail("irq high after lookups of intact slots");
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("pass %0d: one and two flipped bits at every position of the word in every bank, edge %0d",
+               pass, edge_no);
+      backdoor_flips(pass - 1, pass);
+      sweep_buckets();
+      for (int s = 0; s < 8; s++) begin
+        $display("slice %0d: %0d corrected and %0d uncorrectable lookups, first in bucket %0d", s,
+                 ecc_corrected[s], ecc_uncorrectable[s], ecc_log_bucket[s]);
+      end
+      check_ecc_registers();
+      expect_irq(1'b1, IRQ_LAG, "ECC events enabled");
+      simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+      simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+      check_ecc_registers();
+    end
+    backdoor_flips(1, -1);
+    state_bit_migrations();
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // saturation: every ECC counter of every slice driven past 0xFFFF
+  // ------------------------------------------------------------------
+
+  localparam int SATURATION_ONE = 820;
+  localparam int SATURATION_TWO = 821;
+  localparam int SATURATION_GROUP = 40;
+  localparam longint COUNTER_TOP = 65535;
+
+  // Even slices look up the bucket with one flipped bit and odd slices the
+  // one with two, or the other way round in phase 1
+  task automatic saturation_lookups(input int phase, input longint count);
+    longint from;
+    from = edge_no + 2;
+    for (int s = 0; s < 8; s++) begin
+      ingress(s, SATURATION_GROUP + (s + phase) % 2, 100, from, from + count);
+    end
+    wait_until(from + count);
+    drain();
+  endtask
+
+  task automatic test_saturation();
+    watchdog_cycles = 400000;
+    power_on_reset();
+    write_bucket(SATURATION_ONE, 21, 0, 0, 1);
+    write_bucket(SATURATION_TWO, 22, 0, 0, 3);
+    write_group(SATURATION_GROUP, SATURATION_ONE, 0, 2);
+    write_group(SATURATION_GROUP + 1, SATURATION_TWO, 0, 2);
+    reg_write(A_IRQ_ENABLE, 32'h6, OKAY);
+    simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+    simple_command(OP_CLEAR_IRQ, 32'hF, OKAY);
+    check_ecc_registers();
+
+    // Count to just below the top, then past it
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("phase %0d: %0d lookups in every slice, edge %0d", phase, COUNTER_TOP - 35, edge_no);
+      saturation_lookups(phase, COUNTER_TOP - 35);
+      check_ecc_registers();
+      $display("phase %0d: 100 more lookups in every slice, edge %0d", phase, edge_no);
+      saturation_lookups(phase, 100);
+      check_ecc_registers();
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (ecc_corrected[s] != 16'hFFFF || ecc_uncorrectable[s] != 16'hFFFF) begin
+        fail($sformatf("bench: slice %0d counters not driven to the top", s));
+      end
+    end
+    expect_irq(1'b1, IRQ_LAG, "ECC events enabled");
+
+    // Saturated counters clear and count again
+    $display("clear and count again, edge %0d", edge_no);
+    simple_command(OP_CLEAR_ECC, 32'd0, OKAY);
+    check_ecc_registers();
+    saturation_lookups(1, 3);
+    check_ecc_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // activity: the activity bit of every bucket in every slice
+  // ------------------------------------------------------------------
+
+  // Every bucket migrates once as a test bucket, in batches of 55 beside
+  // nine sentinel buckets. In round 0 every slice looks up every test
+  // bucket. In rounds 1 to 8 each test bucket is looked up in one slice
+  // only, another one in each round, so a bit missing in that slice lets
+  // the bucket commit early. Round 9 has no lookups, and every test bucket
+  // must commit in it. Sentinel j is looked up in every slice before round
+  // j and commits in round j, which marks the end of that round. The
+  // sentinels take the highest staging entries, and the rounds take the
+  // entries in order, so the sentinel is the last of its round to commit.
+  localparam int ACTIVITY_AGE = 400;
+  localparam int ACTIVITY_BATCH = 55;
+  localparam int SENTINELS = 9;
+  localparam int ACTIVITY_GROUP = 40;
+  localparam int SENTINEL_GROUP = 48;
+
+  int activity_round = -1;
+  longint activity_until = 0;
+  int activity_count = 0;
+  bit activity_stop = 0;
+
+  // Lookups of the round in progress, test buckets on even steps and
+  // sentinels on odd ones. Group ACTIVITY_GROUP + d starts at test bucket
+  // d, so offset 8m reaches test bucket 8m + d. Round 10 looks up every
+  // test bucket once.
+  task automatic activity_traffic();
+    longint step;
+    int left;
+    step = 0;
+    forever begin
+      @(posedge clk);
+      if (activity_stop) begin
+        return;
+      end
+      if (activity_round < 0 || activity_round == 9 || edge_no + 1 >= activity_until) begin
+        for (int s = 0; s < 8; s++) begin
+          ing_enable[s] = 0;
+        end
+        continue;
+      end
+      left = (activity_round < 9) ? 8 - activity_round : 0;
+      if (step % 2 == 1 && left > 0) begin
+        fixed_key = offset_key[activity_round + 1 + int'((step / 2) % left)];
+        for (int s = 0; s < 8; s++) begin
+          ingress(s, SENTINEL_GROUP, 100);
+        end
+      end else if (activity_round == 0 || activity_round == 10) begin
+        fixed_key = offset_key[int'(((activity_round == 10) ? step : step / 2) % activity_count)];
+        for (int s = 0; s < 8; s++) begin
+          ingress(s, ACTIVITY_GROUP, 100);
+        end
+      end else begin
+        fixed_key = offset_key[8 * int'((step / 2) % 7)];
+        for (int s = 0; s < 8; s++) begin
+          ingress(s, ACTIVITY_GROUP + (s - activity_round + 8) % 8, 100);
+        end
+      end
+      step++;
+    end
+  endtask
+
+  // Poll SEQ_STATUS until the staged count changes
+  task automatic staged_change(input int previous, input longint limit, output int staged_count,
+                               output int stalled_count, output longint seen_edge);
+    int running;
+    longint start;
+    start = edge_no;
+    forever begin
+      read_seq_status(running, staged_count, stalled_count, seen_edge);
+      if (staged_count != previous || edge_no - start > limit) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic activity_batch(input int first, input int count, input int sentinel_base);
+    int b;
+    int staged_count;
+    int stalled_count;
+    longint seen_edge;
+    longint start;
+    int expected;
+    int seen;
+
+    $display("test buckets %0d to %0d, sentinels %0d to %0d, edge %0d", first, first + count - 1, sentinel_base,
+             sentinel_base + SENTINELS - 1, edge_no);
+
+    // Stop the sequencer, so that the batch starts as one round
+    axi_reset(3);
+    wait_link();
+    reg_write(A_AGE, 32'(ACTIVITY_AGE), OKAY);
+    reg_write(A_MAX_ROUNDS, 32'd11, OKAY);
+    for (int d = 0; d < 8; d++) begin
+      write_group(ACTIVITY_GROUP + d, first + d, 64, 1);
+    end
+    write_group(SENTINEL_GROUP, sentinel_base, 64, 1);
+    for (int i = 0; i < count; i++) begin
+      b = first + i;
+      push(b, current_dest(b), (current_dest(b) + 1 + b % 61) % 64);
+    end
+    for (int j = 0; j < SENTINELS; j++) begin
+      b = sentinel_base + j;
+      push(b, current_dest(b), (current_dest(b) + 33) % 64);
+    end
+
+    // Round 0 looks up from the START until well before its QUERYs
+    start_sequencer();
+    activity_count = count;
+    activity_until = start_issue_edge + ACTIVITY_AGE - 60;
+    activity_round = 0;
+    expected = count + SENTINELS;
+    for (int r = 0; r < SENTINELS; r++) begin
+      staged_change(expected, 4 * ACTIVITY_AGE + 2000, staged_count, stalled_count, seen_edge);
+      expected--;
+      if (staged_count != expected || stalled_count != 0) begin
+        fail($sformatf("round %0d of buckets %0d to %0d: %0d staged and %0d stalled, expected %0d staged", r,
+                       first, first + count - 1, staged_count, stalled_count, expected));
+        activity_round = -1;
+        return;
+      end
+
+      // Round r + 1 looks up from the end of round r until well before its QUERYs
+      activity_until = seen_edge + ACTIVITY_AGE - 100;
+      activity_round = r + 1;
+      b = sentinel_base + r;
+      set_must(TBUCKET, b, stage_commit_version[b], seen_edge);
+      staged[b] = 0;
+      stage_armed[b] = 0;
+      for (int i = 0; i < count; i++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (order_seen_new[s][first + i]) begin
+            fail($sformatf("bucket %0d committed by round %0d, before every slice had held it (slice %0d saw it)",
+                           first + i, r, s));
+            activity_round = -1;
+            return;
+          end
+        end
+      end
+    end
+
+    // Every test bucket commits in round 9
+    start = edge_no;
+    do begin
+      staged_change(expected, 4 * ACTIVITY_AGE + 2000, staged_count, stalled_count, seen_edge);
+      expected = staged_count;
+    end while (staged_count != stalled_count && edge_no - start < 4 * ACTIVITY_AGE + 2000);
+    if (staged_count != 0) begin
+      fail($sformatf("round 9 of buckets %0d to %0d: %0d staged and %0d stalled, expected every entry freed", first,
+                     first + count - 1, staged_count, stalled_count));
+      activity_round = -1;
+      return;
+    end
+    entries_freed(seen_edge);
+
+    // Every slice returns every new destination
+    activity_until = edge_no + 2 + count;
+    activity_round = 10;
+    wait_until(activity_until + 1);
+    activity_round = -1;
+    drain();
+    seen = 0;
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        seen += order_seen_new[s][first + i] ? 1 : 0;
+      end
+    end
+    if (seen != 8 * count) begin
+      fail($sformatf("buckets %0d to %0d: %0d of %0d lookups after the batch saw the new destination", first,
+                     first + count - 1, seen, 8 * count));
+    end
+  endtask
+
+  task automatic test_activity();
+    int count;
+    logic [13:0] data;
+    watchdog_cycles = 2000000;
+    power_on_reset();
+    make_offset_keys();
+    $display("writing every bucket, edge %0d", edge_no);
+    for (int b = 0; b < BUCKETS; b++) begin
+      data = fill_data(b);
+      write_bucket(b, int'(data[5:0]), int'(data[11:6]), 0);
+    end
+    use_fixed_key = 1;
+    fork
+      activity_traffic();
+    join_none
+    for (int first = 0; first < BUCKETS; first += ACTIVITY_BATCH) begin
+      count = (BUCKETS - first < ACTIVITY_BATCH) ? BUCKETS - first : ACTIVITY_BATCH;
+      activity_batch(first, count, (first >= SENTINELS) ? first - SENTINELS : BUCKETS - SENTINELS);
+      if (errors > 0) begin
+        break;
+      end
+    end
+    activity_stop = 1;
+    use_fixed_key = 0;
+    drain();
+  endtask
+
+  initial begin
+    wait (test_id == 10);
+    test_secded();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 11);
+    test_saturation();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 12);
+    test_activity();
     test_done = 1;
   end
