@@ -1263,3 +1263,9 @@ will.
        pins cut into pieces (3.67% in R12 with whole pins). All rest on the
        typical-only macro views
      - R10, R13, R17
+   * - Revision B
+     - 77 cells added and none moved in the slice, +45.8 ps setup and +7.6 ps
+       hold at the slice, flat setup +10.9 ps and hold +7.9 ps, insertion
+       564.0 ps from the pin and 162.1 ps inside a slice, scan chains two
+       flops longer in chain 2 of each slice (see `Revision B as built`_)
+     - R21, R22

@@ -201,3 +201,21 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 beyond stock markers; LVS pass
      - 3,500 (slice cells), 3,764 (top cells)
+   * - `R21 <R21-slice-eco.rst>`_
+     - slice, revision B ECO on R14's routed database
+     - routed, filled, GDS and views; three attempts
+     - -18.7, then +45.8
+     - -19.7, then 0
+     - +7.7, then +7.6
+     - 0
+     - 0 (router)
+     - 3,510 (slice cells)
+   * - `R22 <R22-revb-signoff.rst>`_
+     - both levels of revision B
+     - sign-off and own checks: SIGNOFF PASS lag_slice_revb and lag_top_revb
+     - +45.8 slice, +16.7 top; +10.9 flat
+     - 0
+     - +7.6 slice, +15.5 top; +7.9 flat
+     - 0
+     - 0 beyond stock markers; LVS pass
+     - 3,510 (slice cells), 3,764 (top cells)

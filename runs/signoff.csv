@@ -13,6 +13,20 @@ lag_slice,setup_slack_ns,0.046691
 lag_slice,synth_cells,21453
 lag_slice,timed_endpoints,17486
 lag_slice,wire_length_um,145750
+lag_slice_revb,bench_copy_rate,1
+lag_slice_revb,bench_lookup_rate,1
+lag_slice_revb,cell_area_um2,3510.06
+lag_slice_revb,core_area_um2,10189.2
+lag_slice_revb,die_area_um2,10637.5
+lag_slice_revb,excepted_endpoints,0
+lag_slice_revb,exceptions,1
+lag_slice_revb,hold_slack_ns,0.007579
+lag_slice_revb,period_ns,1
+lag_slice_revb,power_mw,36.1416
+lag_slice_revb,setup_slack_ns,0.045848
+lag_slice_revb,synth_cells,21588
+lag_slice_revb,timed_endpoints,17494
+lag_slice_revb,wire_length_um,146945
 lag_top,bench_copy_rate,1
 lag_top,bench_lookup_rate,1
 lag_top,cell_area_um2,3764.06
@@ -27,3 +41,17 @@ lag_top,setup_slack_ns,0.016696
 lag_top,synth_cells,14069
 lag_top,timed_endpoints,22787
 lag_top,wire_length_um,494486
+lag_top_revb,bench_copy_rate,1
+lag_top_revb,bench_lookup_rate,1
+lag_top_revb,cell_area_um2,3764.06
+lag_top_revb,core_area_um2,102864
+lag_top_revb,die_area_um2,104326
+lag_top_revb,excepted_endpoints,0
+lag_top_revb,exceptions,1
+lag_top_revb,hold_slack_ns,0.015549
+lag_top_revb,period_ns,1
+lag_top_revb,power_mw,295.113
+lag_top_revb,setup_slack_ns,0.016696
+lag_top_revb,synth_cells,14069
+lag_top_revb,timed_endpoints,22787
+lag_top_revb,wire_length_um,494486

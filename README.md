@@ -11,81 +11,100 @@ holds nine fakeregfile macros, so the block has 72.
 
 ![The routed top](doc/images/lag_top_final.png)
 
-The routed top (run R17). The top logic sits in the north strip, the slices
-stand in two rows of four, repeaters and clock buffers stand in the row
-channel, and the top's M7 wires cross the slices.
+The routed top (run R17). Each slice is drawn with its nine macros. Hold
+buffers are magenta, port buffers yellow, repeaters cyan, clock buffers green
+and the slices' clock branch red; other cells are grey and the wires are
+hidden.
 
 ## Status
 
-Revision A is signed off at both levels. One `make signoff` from a clean
-checkout of `04652ce` (R18) rebuilt both levels to GDS and gave **SIGNOFF
-PASS lag_slice** (28 checks passed) and **SIGNOFF PASS lag_top** (30 checks
-passed), and the project's own checks passed in the same run: the scan
-shift of every chain of both levels, the four-state reset simulation, and
-flat timing across the hierarchy with insertion delay and skew.
-`signoff/pending` is empty. The run reproduced R14's slice and R17's top
-exactly (the same routed netlists), so the figures below come from those
-runs.
+__RELEASE__
 
-**RTL freeze.** The RTL is frozen at commit `5f4c9f2`, the last commit that
-changed `rtl/`; both signed-off levels are built from it. A later RTL change
-needs a reason from a report, a review or a failing test.
+Both revisions are delivered. Revision A is the base design, with the
+erratum that the interface specification describes. Revision B is revision
+A with one functional ECO on the routed slice that closes the erratum: each
+slice compares a COMMIT's bucket with the lookups that have read it as
+migrating but not yet set its activity bit, and suppresses the write and
+replies active on a match (77 cells added, none moved, two registers on an
+existing clock leaf and scan chain). Revision B's top is revision A's routed
+top with the revision B slices.
 
-Closed: the specification, the protocol models, the RTL of both levels, the
-testbench with its workload figures, coverage and mutant bars, both levels'
-whole flow and sign-off (scan, clock trees, power grid and IR drop,
-placement, routing, two ECO rounds at the top, GDS, LVS, equivalence with the
-RTL), the own GDS streamer, the flat timing script, and the scan shift and
-four-state reset simulations of both levels. Open: revision B (the
-functional ECO).
+| Level and revision | Sign-off | Run |
+|---|---|---|
+| `lag_slice`, revision A | SIGNOFF PASS, 29 checks, at the release bars | R20 |
+| `lag_top`, revision A | SIGNOFF PASS, 30 checks, at the release bars | R20 |
+| `lag_slice`, revision B | SIGNOFF PASS, 29 checks | R22 |
+| `lag_top`, revision B | SIGNOFF PASS, 30 checks | R22 |
 
-R17 fixed the top's last misses at their cause. Wires through the vertical
-channels, where no repeater can stand, ran about 127 um on M3; routing
-obstructions now keep M3 out of those gaps and the slices' free edges beside
-them, so they take M5 or M7. The row channel's placement blockage had pushed
-126 buffers (R14) about 125 um away from their nets, into the strips; the
-flow now moves each buffer back into its nets' box before legalization. The
-ECO rounds also upsize clock buffers over 60 ps of clock slew at SS and
-repair the paths into the slices with 30 ps more setup uncertainty, for the
-slice views' scalar setup arcs without the slice's on-chip variation (see
-`runs/R16-channel-wires.rst` and `runs/R17-top-channels-closed.rst`).
+The project's own checks pass on both revisions: the scan shift of every
+chain of both levels, the four-state reset simulation, flat timing across
+the hierarchy with insertion delay and skew, and for revision B a check that
+the new registers sit on existing clock leaves and in the scan chains
+(R18, R22). `signoff/pending` is empty.
+
+**RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
+rebuilds revision A exactly. Revision B's RTL and bench changes are the
+patches in `eco/`, which `make revb-sources` applies to a copy in
+`build/revb/src`.
+
+Closed: the specification, the protocol models, the RTL of both levels and
+both revisions, the testbench with its workload figures, coverage and
+mutant bars, both levels' whole flow and sign-off, the revision B ECO and
+its sign-off, the hand-off views of both revisions, and the release bars on
+revision A. Open and weak points are listed below the table.
 
 The figures come from the runs named in the table: R01 to R07 on commits
-`2f881bb` to `4700a3a`, R10 on `7385a01`, R12 on `39b0b10`, R14 on `4b260fd`
-(the slice), R17 on `fec8926` (the top), and R18 on `04652ce` (both, from a
-clean checkout).
+`2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
+on `fec8926` (the top), R18 on `04652ce` (both, from a clean checkout), R20
+on `ff81eee`, R21 and R22 on `57e7a18`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Slice cells | about 22,000 | 21,453 synthesized, 25,871 routed | R01, R10 |
-| Buckets per slice | 768 to 1,536 | 1,024 | R01 |
-| Top cells | about 14,000 | 14,069 synthesized, 27,925 routed without the slices | R14, R17 |
-| Macros | 9 a slice, 72 in all | 9 a slice | R02 |
-| Slice starting utilization | 52% | 52.2% at placement, 55.8% routed | R10 |
-| Slice aspect | at most 1.5:1 | 1.44 (86.02 x 123.66 um outline) | R02 |
-| Channels between slices | at most 12 um, plain | 5.56 um vertical, 10.8 um row, no logic cells | R12 |
-| Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | R04, R10, R17 |
-| SLVT share | at most 32% | 0.0% in the slice, 0.0% at the top | R10, R17 |
-| Ingress latency | at most 10 cycles | 8 cycles | R06 |
-| Lookup rate per slice | at least 0.99 | 1.0 | R10, R17 |
-| Copy rate per slice | at least 0.99 | 1.0 | R10, R17 |
-| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | R10, R17 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | R10, R17 |
-| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup +16.7 ps, hold +16.1 ps; flat: setup +10.6 ps at SS, hold +9.1 ps at FF | R10, R17 |
-| Insertion delay | 590 ps from the pin, 350 in a slice, 700 for `axi_clk` | slice alone 187.0 ps; flat: 564.0 ps to the latest flop, 155.0 ps inside a slice, 535.9 ps for `axi_clk` | R10, R17 |
-| Skew | at most 100 ps | slice alone 26.3 ps; flat over the `clk` flops: 64.7 ps; `axi_clk`: 4.0 ps | R10, R17 |
-| Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 53.0 ps at `entry[3]_reg` (0 of 3,732 pins over) | R10, R17 |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.0 mW | R10, R17 |
-| Slice power on the workload | | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | R10 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass; top pass (DRC on 215 of 1,073 windows) | R10, R17 |
-| Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice: 4 chains of 954 flops shift (79 s); top: 35 chains, 34,260 scan flops shift (1,465 s) | R10, R17 |
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Slice cells | about 22,000 | 21,453 synthesized, 25,871 routed | 21,588 synthesized, 25,948 routed | R10, R22 |
+| Top cells | about 14,000 | 14,069 synthesized; 27,925 routed without the slices: 9,239 logic, 3,732 scan flops, 64 clock gates, 3,294 port buffers, 4,138 repeaters, 6,933 hold buffers, 524 clock and delay buffers, 1 tie | the same | R14, R17 |
+| Block cells | about 190,000 and 72 macros as placed | 185,693 synthesized, 195,732 placed, 234,893 routed (8 x 25,871 + 27,925) and 72 macros | 235,509 routed | R17, R22 |
+| ECO cells | at most 150 added, 400 moved | | 77 added, 0 moved, 0 resized, 0 removed | R22 |
+| Buckets per slice | 768 to 1,536 | 1,024 | 1,024 | R01 |
+| Outline | slice at most 10,640 um2, die at most 104,330 um2 | 10,637 um2 (86.02 x 123.66 um), 104,326 um2 (363.15 x 287.28 um) | the same | R20, R22 |
+| Slice starting utilization | 52% | 52.2% at placement, 55.8% routed | 55.9% routed | R10, R22 |
+| Channels between slices | at most 12 um, plain | 5.56 um vertical, 10.8 um row, no logic cells | the same | R12 |
+| Routing layers | M1 to M5 slice, M1 to M7 top | as set in the flow and checked | the same | R04, R10, R17 |
+| SLVT share | at most 32% | 0.0% in the slice, 0.0% at the top | 0.0% | R10, R17, R22 |
+| Ingress latency | at most 10 cycles | 8 cycles | 8 cycles | R06 |
+| Lookup and copy rate per slice | at least 0.99 | 1.0 and 1.0 | 1.0 and 1.0 | R17, R22 |
+| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | slice 100% and 100%, top 98.9% and 98.3% | R19, R22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | slice 93.3% and 95.0%, top 90.0% and 85.0% | R19, R22 |
+| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup +16.7 ps, hold +16.1 ps; flat: setup +10.6 ps, hold +9.1 ps | slice: setup +45.8 ps, hold +7.6 ps; top: setup +16.7 ps, hold +15.5 ps; flat: setup +10.9 ps, hold +7.9 ps | R17, R22 |
+| Insertion delay | 590 ps from the pin, 350 in a slice, 700 for `axi_clk` | slice alone 187.0 ps; flat: 564.0 ps, 155.0 ps inside a slice, 535.9 ps for `axi_clk` | slice alone 187.8 ps; flat: 564.0 ps, 162.1 ps inside a slice, 535.9 ps | R17, R22 |
+| Skew | at most 100 ps | slice alone 26.3 ps; flat 64.7 ps; `axi_clk` 4.0 ps | slice alone 26.7 ps; flat 64.7 ps; `axi_clk` 4.0 ps | R17, R22 |
+| Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 53.0 ps | slice 23.7 ps; top 53.0 ps | R10, R17, R22 |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.0 mW | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.1 mW | R10, R17, R22 |
+| Slice power on the workload | | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | 36.14 mW (estimate) | R10, R22 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels (top DRC on 215 of 1,073 windows) | pass at both levels | R17, R22 |
+| Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice 4 chains of 954 flops; top 35 chains, 34,260 flops shift | slice chain 2 of 956; top 35 chains, 34,276 flops shift | R18, R22 |
 
-The slice's and the top's power and drop rest on the typical-only macro views
-and the macro powers of the limits, so they are estimates. The top's drop
-comes from the slice abstract whose supply pins are cut into 2.7 um pieces:
-the analysis draws a block's current from the middle of each pin shape, and
-with whole pins R12 read 3.67%. The four-state reset simulation passes on the
-final netlists of both levels.
+The slices' and the top's power and drop rest on the typical-only macro views
+and the macro powers of the limits, so they are estimates.
+
+Open and weak points:
+
+- The top's clock tree reaches the slice clock pins at 375.5 to 389.9 ps at
+  SS, against the plan's 240 ps, and holds 11 delay buffers before its own
+  registers to match. Flat insertion is 564.0 ps against the 590 ps limit.
+  `doc/plan.rst`, section Clock budget, says what a faster tree would
+  change; revision B keeps the tree frozen.
+- Hold repair runs to the flow's margins: an estimate from the hold chains'
+  slack (`make hold-chains`) puts the need at about 1,100 of the top's 6,933
+  hold buffers and about 470 of each slice's 3,413.
+- Revision B's migrating qualifier (design review DR-2) cannot fail at the
+  block's ports, because the sequencer ignores active replies of slices
+  that have committed; the raw-state-bit rule and bit 10 of the compares are
+  not tested (R22).
+- `test=secded` and `test=activity` run through `make tests` and CI but not
+  in the sign-off bench, whose design check refuses the bucket bank backdoor
+  (R19).
+- The 30 ps slice-view allowance in the top's ECO is a flow margin taken
+  from one path of R14.
 
 ## Tools
 
@@ -98,7 +117,8 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement, the floorplan check and `signoff run --early` on both levels |
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revision B, the slice through global placement, the floorplan check and `signoff run --early` on both levels |
+| `make tests` | The bench runs outside the sign-off bench: SEC-DED at every bit through a bucket bank backdoor, and the activity bit of every bucket |
 | `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
 | `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
 | `make check-floorplan` | Holds the placed slice to its floorplan and scan targets |
@@ -106,12 +126,18 @@ Debian package `rumur`.
 | `make scan-shift` | Shifts a pattern through every scan chain of the latest netlists |
 | `make reset-x` | Four-state reset simulation of both levels in Icarus |
 | `make model` | Runs the Murphi models of the migration protocol (outside CI) |
-| `make images` | Copies the layout pictures into `doc/images` |
 | `make slice-final slice-views` | The slice through clock tree, routing, fill, GDS and its views of each corner |
 | `make top-final top-views` | The top through scan, clock trees, routing, two ECO rounds on the extracted routed database, fill and GDS, with its views |
 | `make flat-timing` | Times the top with all eight slices flat, in both modes at SS and FF, and judges insertion delay and skew |
-| `make handoff` | Copies the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels to `build/handoff` |
-| `make signoff` | Builds both levels to GDS and runs `signoff run` on each, the scan shift, four-state reset and flat timing checks |
+| `make revb-sources` | Applies the patches in `eco/` to a copy of the RTL, bench and model in `build/revb/src` |
+| `make revb-slice-eco revb-slice-final revb-slice-views` | The revision B ECO on the routed revision A slice, then fill, GDS and views in `build/revb/lag_slice` |
+| `make revb-top-final revb-top-views` | Revision A's top with the revision B slices in `build/revb/lag_top` |
+| `make check-eco-flops` | Checks that the ECO's registers sit on existing clock leaves and in the scan chains |
+| `make scan-shift-revb reset-x-revb flat-timing-revb` | The own checks on revision B |
+| `make cell-count clock-stages hold-chains` | Report the routed levels' cells by kind, the top's clock tree stage by stage, and the hold chains against their slack |
+| `make images` | Draws the layout pictures in `doc/images` from the final databases |
+| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of both revisions to `build/handoff/reva` and `build/handoff/revb`, each with a manifest |
+| `make signoff` | Builds both levels of both revisions to GDS and runs `signoff run` on all four configurations and every own check |
 
 `build/` is a scratch folder. You can make it a link to a cache folder, and
 every result can be rebuilt from the committed files.
