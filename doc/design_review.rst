@@ -49,9 +49,9 @@ case. Where that run does not exist yet, the row says so.
        in every cycle in the seven slices that have committed, and the COMMIT
        completes (R22). That run cannot fail on the unqualified compare,
        because the sequencer keeps each slice's commit bit once set and
-       ignores the later active replies of committed slices: with the
-       qualifier removed, the bench still passes. Only a slice-level bench
-       that watches ``rp_active`` would catch it, and none exists.
+       ignores the later active replies of committed slices. The slice bench
+       of the COMMIT window checks ``rp_active`` of a committed bucket under
+       lookups in every cycle, and fails with the qualifier removed (R22).
    * - DR-3
      - A lookup reads the bucket at the write edge of a COMMIT whose write is
        suppressed, but the bypass forwards the new slot. That lookup takes the

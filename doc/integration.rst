@@ -231,7 +231,9 @@ its MD5 sum and contents.
    * - View
      - Content
    * - GDS
-     - Routed layout with the macros' layouts merged
+     - Routed layout, the top's with the slice merged under each instance.
+       The register files are empty cells, since the kit has no layout for
+       them
    * - LEF
      - Abstract with pins, obstructions and the M9 supply pins
    * - Liberty
@@ -240,9 +242,11 @@ its MD5 sum and contents.
    * - Netlist
      - Verilog of the routed design, scan chains included
    * - SPEF
-     - Extracted parasitics at each corner
+     - Extracted parasitics, one file for every corner, since the kit has one
+       set of extraction rules
    * - SDC
-     - Constraints of the functional and shift modes
+     - The functional mode's constraints as the final stage wrote them. The
+       shift mode's are in ``constraints/``
 
 The slice views are used inside ``lag_top`` only, and you need them only for a
 flat analysis. The SDC names the port budgets above, so you can check that

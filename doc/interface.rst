@@ -308,8 +308,9 @@ slots, which a COMMIT can leave different during a migration.
 
 ``BUCKETS`` is a build constant. The ID register reports it.
 
-A bucket slot is read as migrating when its state bits are not 00, so a raw
-slot with one flipped state bit counts as migrating. The check bits form an
+A bucket slot is read as migrating when its state bits, after correction,
+are not 00. A slot with an uncorrectable error is judged by its raw state
+bits, so one flipped state bit there counts as migrating. The check bits form an
 extended Hamming code over the 14 data bits ``[13:0]``, generated in the slice.
 Check bit ``c[k]`` (k = 0 to 4) is the XOR of the data bits whose position
 number has bit k set, where data bits ``[13:0]`` take the position numbers

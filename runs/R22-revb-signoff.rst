@@ -64,8 +64,7 @@ the I5 state. Six survived because nothing at the ports shows them:
 - The migrating qualifier (design review DR-2). With it removed, the
   committed slices reply active 44 times instead of 40, but the sequencer
   keeps each slice's commit bit once set and ignores those replies, so the
-  entry still commits. Only a bench of the slice alone that watches
-  ``rp_active`` would catch it.
+  entry still commits. The slice bench below catches it.
 - The raw state bits: no command leaves a stable slot with one flipped
   state bit under a COMMIT, so the rule that such a slot counts as migrating
   is not tested. The bucket bank backdoor of ``make test-secded`` could
@@ -75,6 +74,45 @@ the I5 state. Six survived because nothing at the ports shows them:
 
 Bit 10 of the compares is not tested either: with 1,024 buckets, a lookup of
 a bucket that high is an error and takes no part in the compare.
+
+Slice bench of the COMMIT window
+--------------------------------
+
+Because the block's ports cannot show the migrating qualifier, a second
+bench (``eco/revb_slice_tb.patch``, ``tb/lag_slice_window_tb.sv`` in the
+revision B sources) drives one slice alone through its ports and predicts
+every edge from the interface specification: a migrating bucket against one
+lookup at COMMIT offsets a+3 to a+7, a committed bucket looked up in every
+cycle under QUERY and COMMIT, lookups at the write edge and one edge later,
+QUERY in the window, and lookups of a neighbouring bucket one address bit
+away. It is an ``[[extra_bench]]`` of ``signoff/lag_slice_revb.toml``, so
+sign-off runs it in its coverage and mutant checks, not in the bench check
+and not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - Revision B
+     - ``BENCH PASS`` (Icarus and Verilator, and both unmutated runs of
+       ``signoff run signoff/lag_slice_revb.toml -j 4 --only
+       lock,design,bench,mutants --out build/h4/slice``, whose mutants stay
+       at 28 of 30 and 19 of 20)
+   * - Revision B without the migrating qualifier
+     - ``BENCH FAIL: 18 errors``, such as ``COMMIT of bucket 677 at edge
+       259: rp_active 1, expected 0``
+   * - Revision A
+     - ``BENCH FAIL: 15 errors``, at offsets a+4 to a+6 only, such as
+       ``COMMIT of bucket 677 at edge 81: rp_active 0, expected 1``
+   * - Eight more copies with the new logic broken by hand: each compare
+       dropped, one bit ignored in each compare, QUERY seeing the compares,
+       the activity bit dropped from the block
+     - every one fails
+
+The bench does not reach bit 10 of the compares, the raw-state-bit rule or
+lookups that end in an error, and sign-off's design check does not judge an
+extra bench.
 
 Sign-off of the slice
 ---------------------

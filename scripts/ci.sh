@@ -38,7 +38,7 @@ bench_checks() {
 # Function checks of revision B, on the patched sources
 revb_checks() {
   step revb_sources make revb-sources
-  step revb_slice_function signoff run signoff/lag_slice_revb.toml -j 2 --only lock,design,bench --out "$out/revb_slice_function"
+  step revb_slice_function signoff run signoff/lag_slice_revb.toml -j 2 --only lock,design,bench,coverage,mutants --out "$out/revb_slice_function"
   step revb_top_function signoff run signoff/lag_top_revb.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/revb_top_function"
 }
 

@@ -23,6 +23,14 @@ max = 150
 figure = "cells_moved"
 max = 400
 
+# The top's sequencer ignores the replies of a slice that has committed a
+# bucket, so this bench checks the slice's own replies to COMMIT and QUERY
+[[extra_bench]]
+top = "lag_slice_window_tb"
+files = ["build/revb/src/tb/lag_slice_window_tb.sv"]
+plusargs = ["+test=window"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lag_slice_func.sdc"]

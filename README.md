@@ -97,9 +97,10 @@ Open and weak points:
   slack (`make hold-chains`) puts the need at about 1,100 of the top's 6,933
   hold buffers and about 470 of each slice's 3,413.
 - Revision B's migrating qualifier (design review DR-2) cannot fail at the
-  block's ports, because the sequencer ignores active replies of slices
-  that have committed; the raw-state-bit rule and bit 10 of the compares are
-  not tested (R22).
+  block's ports, because the sequencer ignores active replies of slices that
+  have committed. A slice-level bench catches it, but sign-off runs that
+  bench only in its coverage and mutant checks, not at a release. The
+  raw-state-bit rule and bit 10 of the compares are not tested (R22).
 - `test=secded` and `test=activity` run through `make tests` and CI but not
   in the sign-off bench, whose design check refuses the bucket bank backdoor
   (R19).
