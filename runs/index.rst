@@ -219,3 +219,14 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 beyond stock markers; LVS pass
      - 3,510 (slice cells), 3,764 (top cells)
+   * - `R23 <R23-release.rst>`_
+     - both levels of both revisions: ``signoff run --release`` on all four,
+       and ``make signoff`` from a clean checkout of ``28b67e6``
+     - GDS and sign-off of both revisions: SIGNOFF PASS on all four, own
+       checks pass
+     - +46.7 and +45.8 slice, +16.7 top; +10.6 and +10.9 flat
+     - 0
+     - +8.2 and +7.6 slice, +16.1 and +15.5 top
+     - 0
+     - 0 beyond stock markers; LVS pass
+     - 3,500 and 3,510 (slice cells), 3,764 (top cells)

@@ -18,7 +18,12 @@ hidden.
 
 ## Status
 
-__RELEASE__
+**Release 1.0** is the commit that adds `runs/R23-release.rst`. Both revisions pass sign-off at both
+levels, at the release bars too (R23), and one `make signoff` from a clean
+checkout of `28b67e6` rebuilt both revisions to GDS, ran all four sign-offs
+and every own check, and exited 0 after 3 h 42 min (R23). The release
+commit adds to `28b67e6` only the slice bench of the COMMIT window, its CI
+step and documents.
 
 Both revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
@@ -31,16 +36,16 @@ top with the revision B slices.
 
 | Level and revision | Sign-off | Run |
 |---|---|---|
-| `lag_slice`, revision A | SIGNOFF PASS, 29 checks, at the release bars | R20 |
-| `lag_top`, revision A | SIGNOFF PASS, 30 checks, at the release bars | R20 |
-| `lag_slice`, revision B | SIGNOFF PASS, 29 checks | R22 |
-| `lag_top`, revision B | SIGNOFF PASS, 30 checks | R22 |
+| `lag_slice`, revision A | SIGNOFF PASS, 29 checks, at the release bars | R20, R23 |
+| `lag_top`, revision A | SIGNOFF PASS, 30 checks, at the release bars | R20, R23 |
+| `lag_slice`, revision B | SIGNOFF PASS, 30 checks at the release bars | R22, R23 |
+| `lag_top`, revision B | SIGNOFF PASS, 31 checks at the release bars | R22, R23 |
 
 The project's own checks pass on both revisions: the scan shift of every
 chain of both levels, the four-state reset simulation, flat timing across
 the hierarchy with insertion delay and skew, and for revision B a check that
 the new registers sit on existing clock leaves and in the scan chains
-(R18, R22). `signoff/pending` is empty.
+(R18, R22, R23). `signoff/pending` is empty.
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -51,12 +56,14 @@ Closed: the specification, the protocol models, the RTL of both levels and
 both revisions, the testbench with its workload figures, coverage and
 mutant bars, both levels' whole flow and sign-off, the revision B ECO and
 its sign-off, the hand-off views of both revisions, and the release bars on
-revision A. Open and weak points are listed below the table.
+all four configurations. Nothing is open against a limit; the weak points
+are listed below the table.
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
 on `fec8926` (the top), R18 on `04652ce` (both, from a clean checkout), R20
-on `ff81eee`, R21 and R22 on `57e7a18`.
+on `ff81eee`, R21 and R22 on `57e7a18`, R23 on `4b9e543` (release bars)
+and `28b67e6` (clean checkout).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
