@@ -1,6 +1,12 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan check-top-floorplan signoff signoff-reva signoff-slice signoff-top handoff
+.PHONY: all ci check-floorplan check-top-floorplan signoff signoff-reva signoff-slice signoff-top handoff \
+  release release-reva release-revb release-revc
+
+# Options of every sign-off run: SIGNOFF_FLAGS=--release applies the release
+# bars, and SIGNOFF_JOBS sets the cores of each run
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 12
 
 all: slice-place top-place
 
@@ -47,13 +53,13 @@ signoff-reva:
 
 signoff-slice: slice-final slice-views check-floorplan
 	@status=0; \
-	signoff run signoff/lag_slice.toml -j 12 || status=1; \
+	signoff run signoff/lag_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift-slice SLICE_NETLIST=build/lag_slice/6_final.v || status=1; \
 	exit $$status
 
 signoff-top: top-final top-views check-top-floorplan
 	@status=0; \
-	signoff run signoff/lag_top.toml -j 12 || status=1; \
+	signoff run signoff/lag_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift-top SLICE_NETLIST=build/lag_slice/6_final.v TOP_NETLIST=build/lag_top/final.v || status=1; \
 	$(MAKE) reset-x SLICE_NETLIST=build/lag_slice/6_final.v TOP_NETLIST=build/lag_top/final.v || status=1; \
 	$(MAKE) flat-timing || status=1; \
@@ -66,6 +72,32 @@ handoff: slice-final slice-views top-final top-views revb-slice-final revb-slice
 	bash scripts/handoff.sh A $(SLICE_DIR) $(TOP_DIR) $(HANDOFF_DIR)/reva
 	bash scripts/handoff.sh B $(REVB_SLICE_DIR) $(REVB_TOP_DIR) $(HANDOFF_DIR)/revb
 	bash scripts/handoff.sh C $(REVC_SLICE_DIR) $(REVC_TOP_DIR) $(HANDOFF_DIR)/revc
+
+# Release: one run that builds the databases of revisions A, B and C, signs
+# off all six configurations at the release bars with every own check of
+# each revision, and writes the hand-off of all three. This make builds every
+# database, so that no two makes build the same file; the sign-off of a
+# revision starts as soon as its databases are done. Run it as make -j3
+# release: the builds of revisions A and B, of revision C, and one sign-off
+# side by side. Every step runs, and the target fails if any of them failed.
+RELEASE_JOBS ?= 4
+RELEASE_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_JOBS)
+
+release-reva: slice-final slice-views check-floorplan top-final top-views check-top-floorplan
+	$(RELEASE_MAKE) signoff-reva
+
+release-revb: revb-sources revb-slice-synth revb-slice-final revb-slice-views revb-top-final revb-top-views
+	$(RELEASE_MAKE) signoff-revb
+
+release-revc: revc-top revb-slice-final revb-top-final
+	$(RELEASE_MAKE) signoff-revc
+
+release:
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k release-reva release-revb release-revc || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "release: exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # Continuous integration
 ci:

@@ -145,14 +145,14 @@ signoff-revb: signoff-slice-revb signoff-top-revb
 
 signoff-slice-revb: revb-sources revb-slice-synth revb-slice-final revb-slice-views
 	@status=0; \
-	signoff run signoff/lag_slice_revb.toml -j 12 || status=1; \
+	signoff run signoff/lag_slice_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco-flops || status=1; \
 	tclsh scripts/scan_shift.tcl lag_slice $(REVB_SLICE_NETLIST) || status=1; \
 	exit $$status
 
 signoff-top-revb: revb-top-final revb-top-views
 	@status=0; \
-	signoff run signoff/lag_top_revb.toml -j 12 || status=1; \
+	signoff run signoff/lag_top_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_top $(REVB_TOP_NETLIST) $(REVB_SLICE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x-revb || status=1; \
 	$(MAKE) --no-print-directory flat-timing-revb || status=1; \

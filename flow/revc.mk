@@ -63,13 +63,13 @@ signoff-revc: revc-top revb-slice-final revb-top-final
 
 signoff-slice-revc: revc-slice revb-slice-final
 	@status=0; \
-	signoff run signoff/lag_slice_revc.toml -j 12 || status=1; \
+	signoff run signoff/lag_slice_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_slice $(REVC_SLICE_NETLIST) || status=1; \
 	exit $$status
 
 signoff-top-revc: revc-top revb-top-final
 	@status=0; \
-	signoff run signoff/lag_top_revc.toml -j 12 || status=1; \
+	signoff run signoff/lag_top_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_top $(REVC_TOP_NETLIST) $(REVC_SLICE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x-revc || status=1; \
 	$(MAKE) --no-print-directory flat-timing-revc || status=1; \

@@ -420,7 +420,10 @@ if {$netlist eq {}} {
 if {![file exists $netlist]} {
   stop "no netlist $netlist"
 }
-set run_dir $check_dir/scan/[file rootname [file tail $netlist]]
+# One folder for each netlist, so that the revisions' checks can run side by
+# side: the netlist's path, with its separators replaced
+set run_name [string map {/ _ . _} [file rootname $netlist]]
+set run_dir $check_dir/scan/${level}_$run_name
 file mkdir $run_dir
 set modules {}
 set cell_models $run_dir/cells.v

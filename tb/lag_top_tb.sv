@@ -1756,31 +1756,128 @@ module lag_top_tb;
     end
   endtask
 
-  // Poll LINK until the core domain accepts commands
-  task automatic do_wait_link();
+  // Wait for the link after a reset. The interface specification, section
+  // Access timing, bounds LINK from the edges at which the monitor first
+  // samples each reset low and high again: LINK reads 0 within 8 clk edges
+  // of either reset, and 1 again within 18 clk edges after the later reset
+  // is released. A LINK read returns the value at its address handshake,
+  // which falls on an axi_clk edge, every second clk edge, and a read takes
+  // at least four clk edges. Each bound is therefore held by a read aimed
+  // at the first axi_clk edge at or after it: to the edge when the bound
+  // falls on an axi_clk edge, one clk edge late when it does not, and later
+  // only while the slave holds its ready low (a read during an AXI reset).
+  localparam longint LINK_FALL_EDGES = 8;
+  localparam longint LINK_RISE_EDGES = 18;
+
+  // Address handshake of the last LINK read that returned 1. The resets
+  // first sampled low after it are those that a wait follows.
+  longint link_up_edge = -1;
+
+  // One LINK read whose address handshake is at edge target, or at the first
+  // axi_clk edge after it at which the slave takes the address. serve_read
+  // presents a read at the drive point after the next axi_clk edge; an idle
+  // slave raises arready at the axi_clk edge that first sees the address and
+  // takes it at the next, four clk edges after that drive point.
+  task automatic link_read(input longint target, output logic [31:0] data, output longint handshake);
     int resp;
-    logic [31:0] data;
-    longint issue;
     longint response;
+    if (target - 6 > edge_no) begin
+      wait_until(target - 6);
+    end
+    axi_read(A_LINK, resp, data, handshake, response);
+    if (resp != OKAY) begin
+      fail($sformatf("LINK read response %0d", resp));
+    end else if (data[31:1] !== 31'd0) begin
+      fail($sformatf("LINK reserved bits set: %08h", data));
+    end
+  endtask
+
+  // Wait until LINK has fallen and risen again after the resets that began
+  // since it last read 1, and fail where it breaks either bound
+  task automatic do_wait_link();
+    logic [31:0] data;
+    longint handshake;
     longint start;
+    longint low;
+    longint released;
+    longint fall_at;
+    longint rise_at;
+    longint fell_edge;
+    bit fallen;
+
+    // The caller ends a reset at a drive point: let the monitor sample the
+    // release (an AXI reset on the next axi_clk edge)
     start = edge_no;
-    forever begin
-      axi_read(A_LINK, resp, data, issue, response);
-      if (resp != OKAY) begin
-        fail($sformatf("LINK read response %0d", resp));
+    while ((core_in_reset || axi_in_reset) && edge_no - start < 4) begin
+      @(negedge clk);
+    end
+    if (core_in_reset || axi_in_reset) begin
+      fail("bench: LINK awaited while a reset is in force");
+      return;
+    end
+
+    // The resets that LINK has to follow, the earliest first sampled low and
+    // the latest released
+    low = -1;
+    released = -1;
+    if (core_reset_count > 0 && core_low_edge > link_up_edge) begin
+      low = core_low_edge;
+      released = core_high_edge;
+    end
+    if (axi_reset_count > 0 && axi_low_edge > link_up_edge) begin
+      if (low < 0 || axi_low_edge < low) begin
+        low = axi_low_edge;
       end
-      if (data[0] === 1'b1) begin
-        if (data[31:1] !== 31'd0) begin
-          fail($sformatf("LINK reserved bits set: %08h", data));
-        end
-        link_up = 1;
-        return;
-      end
-      if (edge_no - start > 400) begin
-        fail("LINK not 1 within 400 cycles");
-        return;
+      if (axi_high_edge > released) begin
+        released = axi_high_edge;
       end
     end
+    if (low < 0) begin
+      fail("bench: LINK awaited with no reset since it last read 1");
+      return;
+    end
+    fall_at = low + LINK_FALL_EDGES;
+    fall_at += fall_at % 2;
+    rise_at = released + LINK_RISE_EDGES;
+    rise_at += rise_at % 2;
+
+    // The fall. LINK reads 0 from the bound until it rises, and it may rise
+    // only once both the bound and the release have passed: a 1 read at or
+    // before the later of the two is the value from before the reset. A read
+    // later than both, where the caller has ended a long reset or the slave
+    // was in reset at the bound, cannot tell the two apart; it counts as the
+    // fall only when it reads 0.
+    link_read(fall_at, data, handshake);
+    fallen = (data[0] === 1'b0);
+    fell_edge = handshake;
+    if (!fallen && handshake <= (fall_at > released ? fall_at : released)) begin
+      fail($sformatf("LINK still 1 at edge %0d: the reset at edge %0d (released at %0d) bounds it at %0d",
+                     handshake, low, released, fall_at));
+    end
+
+    // The rise: poll while a read, with the response held back a few cycles
+    // by the bench's ready, still ends before the bound; then read at it
+    while (data[0] !== 1'b1) begin
+      if (handshake >= rise_at) begin
+        fail($sformatf("LINK still 0 at edge %0d: the release at edge %0d bounds it at %0d",
+                       handshake, released, rise_at));
+        // Go on polling, so that the test can continue
+        start = edge_no;
+        while (data[0] !== 1'b1 && edge_no - start <= AXI_TIMEOUT) begin
+          link_read(edge_no, data, handshake);
+        end
+        if (data[0] !== 1'b1) begin
+          fail($sformatf("LINK not 1 within %0d cycles", AXI_TIMEOUT));
+          return;
+        end
+        break;
+      end
+      link_read(edge_no + 16 > rise_at ? rise_at : edge_no, data, handshake);
+    end
+    $display("LINK: reset from edge %0d, released at %0d: %s at %0d (bound %0d), 1 at %0d (bound %0d)", low,
+             released, fallen ? "0" : "not read 0, read 1", fell_edge, fall_at, handshake, rise_at);
+    link_up_edge = handshake;
+    link_up = 1;
   endtask
 
   task automatic traffic_off();
