@@ -9,12 +9,14 @@ AXI4-Lite registers, the staging file of bucket changes, the migration
 sequencer and the broadcast that writes all eight table copies. Each slice
 holds nine fakeregfile macros, so the block has 72.
 
-![The routed top](doc/images/lag_top_final.png)
+| Revision A's routed top (drawn in R17) | Revision C's routed top (drawn in R27) |
+|---|---|
+| ![Revision A's routed top](doc/images/lag_top_final.png) | ![Revision C's routed top](doc/images/lag_top_revc_final.png) |
 
-The routed top (run R17). Each slice is drawn with its nine macros. Hold
-buffers are magenta, port buffers yellow, repeaters cyan, clock buffers green
-and the slices' clock branch red; other cells are grey and the wires are
-hidden.
+Each slice is drawn with its nine macros. Hold buffers are magenta, port
+buffers yellow, repeaters cyan, clock buffers green and the slices' clock
+branch red; other cells are grey and the wires are hidden. Revision B's top
+is revision A's with the revision B slices.
 
 ## Status
 
@@ -81,7 +83,7 @@ own checks, reports and sign-off runs).
 | Slice cells | about 22,000 | 21,453 synthesized, 25,871 routed | 21,588 synthesized, 25,948 routed | 21,588 synthesized, 23,806 routed | R10, R22, R24 |
 | Top cells | about 14,000 | 14,069 synthesized; 27,925 routed without the slices: 9,239 logic, 3,732 scan flops, 64 clock gates, 3,294 port buffers, 4,138 repeaters, 6,933 hold buffers, 524 clock and delay buffers, 1 tie | the same | 14,069 synthesized; 24,061 routed, of them 2,556 hold buffers, 536 slice output repeaters and 481 fanout buffers | R14, R17, R27 |
 | Block cells | about 190,000 and 72 macros as placed | 185,693 synthesized, 195,732 placed, 234,893 routed (8 x 25,871 + 27,925) and 72 macros | 235,509 routed | 214,509 routed (8 x 23,806 + 24,061), against a goal of 215,000 | R17, R22, R27 |
-| ECO cells | at most 150 added, 400 moved | | 77 added, 0 moved, 0 resized, 0 removed | R22 |  | R22 |
+| ECO cells | at most 150 added, 400 moved | none: the base design | 77 added, 0 moved, 0 resized, 0 removed | none: implemented again from synthesis | R22 |
 | Buckets per slice | 768 to 1,536 | 1,024 | 1,024 | 1,024 | R01, R24 |
 | Outline | slice at most 10,640 um2, die at most 104,330 um2 | 10,637 um2 (86.02 x 123.66 um), 104,326 um2 (363.15 x 287.28 um) | the same | the same, held to revision B's by sign-off | R20, R22, R24 |
 | Slice starting utilization | 52% | 52.2% at placement, 55.8% routed | 55.9% routed | 52.3% at placement, 54.2% routed | R10, R22, R24 |
@@ -97,7 +99,7 @@ own checks, reports and sign-off runs).
 | Skew | at most 100 ps | slice alone 26.3 ps; flat 64.7 ps; `axi_clk` 4.0 ps | slice alone 26.7 ps; flat 64.7 ps; `axi_clk` 4.0 ps | slice alone 30.0 ps; flat 50.7 ps; `axi_clk` 6.5 ps | R17, R22, R24, R27 |
 | Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 53.0 ps | slice 23.7 ps; top 53.0 ps | slice 36.9 ps; top 50.1 ps; the slices' clock pins 67.3 to 74.6 ps | R10, R17, R22, R24, R27 |
 | Static IR drop | 0.6% slice, 1.4% top | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.0 mW | slice 0.225%; top 0.568% (VDD), 0.904% (VSS) at 295.1 mW | slice 0.247%; top 0.826% at 288.6 mW | R10, R17, R22, R24, R27 |
-| Slice power on the workload | | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | 36.14 mW (estimate) | R10, R22 | 35.34 mW (estimate) | R10, R22, R24 |
+| Slice power on the workload | none set | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | 36.14 mW (estimate) | 35.34 mW (estimate) | R10, R22, R24 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels (top DRC on 215 of 1,073 windows) | pass at both levels | pass at both levels (top DRC on 215 of 1,073 windows), no router violation | R17, R22, R24, R27 |
 | Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice 4 chains of 954 flops; top 35 chains, 34,260 flops shift | slice chain 2 of 956; top 35 chains, 34,276 flops shift | slice 4 chains; top 35 chains, 34,276 flops shift | R18, R22, R26, R27 |
 
