@@ -195,3 +195,113 @@ earlier session, were ``817a94c...`` for revision C's slice netlist,
 revision C's netlists and top DEF repeat R27's. The top's SPEF differs
 (``7c5f017...`` against ``9b1c6fd...``), as it carries the time of its
 writing in its ``*DATE`` line.
+
+Sign-off at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three sign-offs started when the last database was done, at 10:33::
+
+   SIGNOFF PASS lag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lag_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lag_slice_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lag_top_revc: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lag_top_revb: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each report says ``release: true``. The slices' reports were written at
+11:07, the tops' at 12:28 to 12:31. In each of the six, the record check
+passed every item, and all 14 recorded figures of each configuration, 84 in
+all, equal the rows of ``runs/signoff.csv`` to the six digits it keeps
+(read from each ``report.json``). The figures the README gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, hold (ps)
+     - Lines, branches
+     - Mutants (all, control)
+   * - ``lag_slice``
+     - +46.7, +8.2
+     - 100%, 100%
+     - 93.3%, 95.0%
+   * - ``lag_slice_revb``
+     - +45.8, +7.6
+     - 100%, 100%
+     - 93.3%, 95.0%
+   * - ``lag_slice_revc``
+     - +36.9, +9.4
+     - 100%, 100%
+     - 93.3%, 95.0%
+   * - ``lag_top``
+     - +16.7, +16.1
+     - 98.88%, 98.35%
+     - 90.0%, 90.0%
+   * - ``lag_top_revb``
+     - +16.7, +15.5
+     - 98.88%, 98.35%
+     - 90.0%, 85.0%
+   * - ``lag_top_revc``
+     - +19.7, +11.4
+     - 98.88%, 98.35%
+     - 90.0%, 85.0%
+
+Own checks
+~~~~~~~~~~
+
+::
+
+   scan shift lag_slice: PASS (4 chains, 3816 flops, 52 s)       revision A
+   scan shift lag_slice: PASS (4 chains, 3818 flops, 51 s)       revisions B and C
+   scan shift lag_slice: PASS (4 chains, 3818 flops, 50 s)
+   eco flops: PASS                                               revision B
+   scan shift lag_top: PASS (35 chains, 34260 flops, 1571 s)     revision A
+   scan shift lag_top: PASS (35 chains, 34276 flops, 1549 s)     revision B
+   scan shift lag_top: PASS (35 chains, 34276 flops, 1484 s)     revision C
+   reset-x: PASS (4 runs, 99 to 104 s), each revision
+   flat timing func SS, func FF, shift SS, shift FF: PASS, each revision
+
+The ECO flop check found the two new registers on leaf net
+``clknet_leaf_120_clk_regs`` of revision A's tree, with their scan enable
+from an existing net and both on the chains. Flat timing, from each
+revision's ``flat_timing/*/summary.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at SS, hold at FF (ps)
+     - ``clk`` insertion, inside a slice, skew (ps)
+     - ``axi_clk`` insertion, skew (ps)
+   * - A
+     - +10.6, +9.1
+     - 564.0, 155.0, 64.7
+     - 535.9, 4.0
+   * - B
+     - +10.9, +7.9
+     - 564.0, 162.1, 64.7
+     - 535.9, 4.0
+   * - C
+     - +19.7, +8.5
+     - 424.1, 159.9 to 160.6, 50.7
+     - 413.0, 6.5
+
+Each equals the README's figure from R17, R22 and R27.
+
+Hand-off and time
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote 16 files and a manifest for each revision to
+``build/handoff/reva``, ``revb`` and ``revc`` at 13:17:52. The make
+printed ``release: exit status 0 after 24034 s`` and ended at 13:17:52:
+6 h 40 min from the start time above, of which 3 h 56 min built the databases, 34 min signed
+off the slices (three side by side), 1 h 23 min signed off the tops (three
+side by side, the DRC windows most of it) and 47 min ran the tops' own
+checks and the hand-off.
+
+The issue asked the run to end within six hours of the session's start; it
+ended 6 h 41 min after it, 41 minutes over. Two choices cost the time: both
+tops routed and ran their ECO rounds side by side with CI beside them, and
+``make release`` signs off a revision's slice only in the same target as
+its top, after both are built, so the slices, built with their views from 07:45 to 08:22, were
+signed off only from 10:33.

@@ -272,3 +272,14 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 router violations, sign-off's deck passes
      - 3,477 (top cells)
+   * - `R28 <R28-release-1.1.rst>`_
+     - release 1.1: the top bench's LINK wait, and ``make -j3 release``
+       from a clean clone of ``893d6e0``
+     - all three revisions to GDS; SIGNOFF PASS on all six at the release
+       bars, every own check and the hand-off
+     - as R23 for A and B, as R27 for C
+     - 0
+     - as R23 for A and B, as R27 for C
+     - 0
+     - as R23 and R27
+     - as R23 and R27

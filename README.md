@@ -20,14 +20,14 @@ is revision A's with the revision B slices.
 
 ## Status
 
-**Release 1.0** (`8e77319`, R23) is the release of record: revisions A and B
-pass sign-off at both levels, and pass the release bars again on this
-machine's rebuild, whose routed netlists have the same MD5 sums with the
-scripts as revision C changed them (R26). **Release 1.1**, which adds
-revision C, is not made: revision C's slice and top now pass sign-off, at
-the release bars too (R27), but `make signoff-revc` has not run from a
-clean checkout since the top was fixed, and revisions A and B have not been
-rebuilt with the scripts of R27.
+**Release 1.1** (`893d6e0`, R28) is the release of record. One run of
+`make -j3 release` from a clean clone of that commit, with an empty build
+folder, built revisions A, B and C, passed `signoff run --release` on all
+six configurations and every own check of each revision, and wrote the
+hand-off of all three (R28). Its routed netlists of revisions A and B have
+R26's MD5 sums, and its revision C netlists those of R27's build. Later
+commits add only the run records and this README. Release 1.0 (`8e77319`,
+R23) held revisions A and B.
 
 Three revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
@@ -43,14 +43,14 @@ BUFx4 leaves, a faster clock branch to the slices, and at the top a fanout
 limit for repair and repeaters for the slice outputs that cross the other
 row (`doc/plan.rst`, section Revision C).
 
-| Level and revision | Sign-off | Run |
+| Level and revision | Sign-off at the release bars, release 1.1 | Run |
 |---|---|---|
-| `lag_slice`, revision A | SIGNOFF PASS, 29 checks, at the release bars | R23, R26 |
-| `lag_top`, revision A | SIGNOFF PASS, 30 checks, at the release bars | R23, R26 |
-| `lag_slice`, revision B | SIGNOFF PASS, 30 checks at the release bars | R23, R26 |
-| `lag_top`, revision B | SIGNOFF PASS, 31 checks at the release bars | R23, R26 |
-| `lag_slice`, revision C | SIGNOFF PASS, 30 checks, at the release bars on this session's build; not yet from a clean checkout | R24, R26, R27 |
-| `lag_top`, revision C | SIGNOFF PASS, 31 checks, at the release bars on this session's build; not yet from a clean checkout | R27 |
+| `lag_slice`, revision A | SIGNOFF PASS, 29 checks | R28 |
+| `lag_top`, revision A | SIGNOFF PASS, 30 checks | R28 |
+| `lag_slice`, revision B | SIGNOFF PASS, 30 checks | R28 |
+| `lag_top`, revision B | SIGNOFF PASS, 31 checks | R28 |
+| `lag_slice`, revision C | SIGNOFF PASS, 30 checks | R28 |
+| `lag_top`, revision C | SIGNOFF PASS, 31 checks | R28 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -59,16 +59,14 @@ patches in `eco/`, which `make revb-sources` applies to a copy in
 
 Closed: the specification, the protocol models, the RTL of both levels and
 all three revisions, the testbench with its workload figures, coverage and
-mutant bars, the whole flow and sign-off of revisions A and B with their
-hand-off views, the revision B ECO, revision C's slice, and revision C's
-top with its own checks (scan shift, reset-x, flat timing in both modes)
-and hand-off views, at the release bars on this session's build (R27).
-Open: `make signoff-revc` from a clean checkout and the rebuild of
-revisions A and B with R27's scripts, hence release 1.1; the south row's
-slice clock pins at 261.6 to 264.1 ps against the goal of 260 ps; the top's
-2,556 hold buffers against the goal of 2,000; and the slice's 1,374 against
-1,000, which `signoff/pending` lists. The weak points are listed below the
-table.
+mutant bars, the top bench's wait for LINK after a reset (R28), the whole
+flow and sign-off of all three revisions with their own checks (scan
+shift, reset-x, flat timing in both modes, and the ECO flop check of
+revision B) and hand-off views, and release 1.1 from one clean run (R28).
+Open: the south row's slice clock pins at 261.6 to 264.1 ps against the
+goal of 260 ps; the top's 2,556 hold buffers against the goal of 2,000;
+and the slice's 1,374 against 1,000, which `signoff/pending` lists. The
+weak points are listed below the table.
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
@@ -76,7 +74,9 @@ on `fec8926` (the top), R18 on `04652ce` (both, from a clean checkout), R20
 on `ff81eee`, R21 and R22 on `57e7a18`, R23 on `4b9e543` (release bars)
 and `28b67e6` (clean checkout), R24 and R26 on `97f4732`, R25 on
 `97f4732` and `2257d7c`, R27 on `56776d7` (revision C's top, its
-own checks, reports and sign-off runs).
+own checks, reports and sign-off runs), R28 on `3a15e4c` (the top bench's
+runs) and `893d6e0` (the clean release run, whose sign-off figures of all
+six configurations equal those that `runs/signoff.csv` records).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -92,9 +92,9 @@ own checks, reports and sign-off runs).
 | SLVT share | at most 32% | 0.0% in the slice, 0.0% at the top | 0.0% | 0.5% in the slice, 2.4% at the top | R10, R17, R22, R24, R27 |
 | Ingress latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | R06, R24 |
 | Lookup and copy rate per slice | at least 0.99 | 1.0 and 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | R17, R22, R24 |
-| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | slice 100% and 100%, top 98.9% and 98.3% | slice 100% and 100% | R19, R22, R24 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | slice 93.3% and 95.0%, top 90.0% and 85.0% | slice 93.3% and 95.0% | R19, R22, R24 |
-| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup +16.7 ps, hold +16.1 ps; flat: setup +10.6 ps, hold +9.1 ps | slice: setup +45.8 ps, hold +7.6 ps; top: setup +16.7 ps, hold +15.5 ps; flat: setup +10.9 ps, hold +7.9 ps | slice: setup +36.9 ps, hold +9.4 ps; top: setup +19.7 ps, hold +11.4 ps; flat: setup +19.7 ps, hold +8.5 ps | R17, R22, R24, R27 |
+| Line and branch coverage | 90% | slice 100% and 100%, top 98.9% and 98.3% | slice 100% and 100%, top 98.9% and 98.3% | slice 100% and 100%, top 98.9% and 98.3% | R19, R22, R24, R28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 93.3% and 95.0%, top 90.0% and 90.0% | slice 93.3% and 95.0%, top 90.0% and 85.0% | slice 93.3% and 95.0%, top 90.0% and 85.0% | R19, R22, R24, R28 |
+| Core clock 1.0 GHz at SS with hold at FF | met after routing | slice: setup +46.7 ps, hold +8.2 ps; top: setup +16.7 ps, hold +16.1 ps; flat: setup +10.6 ps, hold +9.1 ps | slice: setup +45.8 ps, hold +7.6 ps; top: setup +16.7 ps, hold +15.5 ps; flat: setup +10.9 ps, hold +7.9 ps | slice: setup +36.9 ps, hold +9.4 ps; top: setup +19.7 ps, hold +11.4 ps; flat: setup +19.7 ps, hold +8.5 ps | R17, R22, R24, R27, R28 |
 | Insertion delay | 590 ps from the pin, 350 in a slice, 700 for `axi_clk` | slice alone 187.0 ps; flat: 564.0 ps, 155.0 ps inside a slice, 535.9 ps for `axi_clk` | slice alone 187.8 ps; flat: 564.0 ps, 162.1 ps inside a slice, 535.9 ps | slice alone 179.0 ps; flat: 424.1 ps, 160.6 ps inside a slice, 413.0 ps for `axi_clk` | R17, R22, R24, R27 |
 | Skew | at most 100 ps | slice alone 26.3 ps; flat 64.7 ps; `axi_clk` 4.0 ps | slice alone 26.7 ps; flat 64.7 ps; `axi_clk` 4.0 ps | slice alone 30.0 ps; flat 50.7 ps; `axi_clk` 6.5 ps | R17, R22, R24, R27 |
 | Clock slew at registers | at most 60 ps at TT | slice 23.8 ps; top 53.0 ps | slice 23.7 ps; top 53.0 ps | slice 36.9 ps; top 50.1 ps; the slices' clock pins 67.3 to 74.6 ps | R10, R17, R22, R24, R27 |
@@ -128,13 +128,15 @@ Open and weak points:
   (R24). Most serve its input ports' minimum budget of 0 ps, in chains of
   two BUFx2; the repair chose BUFx2 over the kit's hold cells, which the
   flow frees for it.
-- The locked top testbench polls LINK right after a one-cycle core reset,
-  where the interface specification (section Access timing) lets LINK
-  read 1 for 8 more clk edges. One sign-off run of revision C's top built
-  the bench with toggle coverage, whose X-initial draw hit that window, and
-  failed its coverage check on `test=core_reset` (R27). The bench is
-  locked; `signoff/pending` lists it, and the runs whose coverage builds
-  count lines pass.
+- The top bench's wait for LINK (R28) judges a 1 at the 8-edge fall bound
+  only where its read samples at or before the later reset's release: in
+  the ten tests at seed 1 it did so in 4 of its 174 waits. Where the slave
+  is still busy with an access, or the test waits only after a long reset
+  has ended, the read samples later, and a stale 1 there cannot be told
+  from the rise, which the interface specification (section Access timing)
+  allows by then. With LINK held high three `axi_clk` cycles too long, one
+  such stale 1 passed the wait and the test failed on the SEQ_STATUS read
+  that followed.
 - In revisions A and B the top's clock tree reaches the slice clock pins at
   375.5 to 389.9 ps at SS, against the plan's 240 ps, and holds 11 delay buffers before its own
   registers to match. Flat insertion is 564.0 ps against the 590 ps limit.
@@ -193,12 +195,18 @@ Debian package `rumur`.
 | `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva`, `revb` and `revc`, each with a manifest |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
+| `make -j3 release` | Release: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then `make handoff` |
 
-`make signoff` of revisions A and B from a clean checkout took 3 h 42 min on
-this kind of machine (R23); their databases alone took 1 h 54 min beside
-other work (R26). `make -j2 signoff-revc` from a clean checkout built every
-database in 2 h 27 min beside other work, and ended after 3 h 24 min with
-revision C's top failing (R26).
+`make -j3 release` from a clean clone of `893d6e0` with an empty build
+folder ended with exit status 0 after 6 h 40 min (24,034 s, R28), beside
+CI for one hour: the databases of all three revisions took 3 h 56 min
+(`slice-final slice-views` 1 h 8 min for revision A and 1 h 14 min for
+revision C side by side, revision B's slice 37 min after revision A's, the
+tops of A and C side by side until 10:33), the three slices' sign-offs with their scan shift and revision B's
+ECO flop check 34 min side by side, the three tops' sign-offs 1 h 23 min
+side by side, and their scan shift, reset-x, flat timing and `make
+handoff` 47 min. `make signoff` of revisions A and B alone took
+3 h 42 min (R23).
 
 `build/` is a scratch folder. You can make it a link to a cache folder, and
 every result can be rebuilt from the committed files.
