@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only the faults that
-they could show with a failing case. DR-1 to DR-10 are their serious findings
-and L-1 to L-8 the lesser ones. SR-1 to SR-3 came from a second reading of the
-plan. The plan was corrected for every finding, and the design plan and the
-interface specification describe the corrected design. Later work that changes
-the architecture gets the same review.
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only the faults that they could
+show with a failing case. DR-1 to DR-10 are their serious findings and L-1 to
+L-8 the lesser ones. SR-1 to SR-3 came from a second reading of the plan. RD-1
+to RD-3 came from the review of the plan's revisions D and E, which hunted
+faults at limits, errors and mode changes. The plan was corrected for every
+finding, and the design plan and the interface specification describe the
+corrected design. Later work that changes the architecture gets the same
+review.
 
 The last column names the testbench run (``test=NAME``), the Murphi models
 that ``make model`` runs (the message model of the migration protocol and the
@@ -260,6 +262,52 @@ case. Where that run does not exist yet, the row says so.
        aging wait.
      - ``test=axi_reset``, with an AXI reset during a long aging wait.
        Message model in ``make model`` (run R05).
+
+   * - RD-1
+     - A spare DFFHQNx1 with its clock pin on a tie cell is an unclocked
+       register, so the sign-off's timing setup is not clean. On a clock leaf
+       it adds sinks to the clock tree that revision D must keep. It has no
+       scan pins, so a later metal change could not put it on a chain.
+     - Serious
+     - The clusters hold gates only. A change that needs a new register stays
+       a base-layer change, as revision B was.
+     - The sign-off of ``lag_slice_revd`` and ``lag_top_revd`` (constrained
+       endpoints and the frozen clock tree) and the spare cell check
+       (``make check-spares``), run R29
+   * - RD-2
+     - Revision C's top is 3,476.9 um2 against its goal of 3,500 um2. A
+       first cluster of 1.40 um2 on a 25 um grid over both strips needs 28
+       clusters or more, about 39 um2, so the top reaches about 3,516 um2.
+     - Serious
+     - The spares take at most 1% of each level's standard-cell area. The
+       south strip, which holds only port buffers, takes a 50 um pitch.
+       Revision D's area goals are revision C's raised by that budget,
+       3,535 um2 at the top and 3,454 um2 in the slice.
+     - The spare cell check's area share and the area goals of revision D's
+       sign-off, run R29
+   * - RD-3
+     - The first cluster used NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5 and
+       XOR2xp5, which the flow keeps out of the design for their difficult
+       pin access. Revision E reaches those pins by new routing in the north
+       strip, where an earlier top ECO round stopped with 3,996 router
+       violations, and it may not resize a cell.
+     - Serious
+     - The clusters use NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x2.
+     - Revision E's routed top, with no router violation, and DRC in
+       ``lag_top_reve``'s sign-off, run R30
+
+Revision D and E's review left three lesser points to the designers. They
+are settled as follows.
+
+- The frozen placement comparison of revision D starts from revision C's
+  routed databases before fill (``6_route.odb`` of the slice and
+  ``9_eco2.odb`` of the top). Revision C's fill is never part of the
+  comparison, so the spares may take sites that its fill held.
+- Each cluster's TIELOx1 ties all 20 inputs of its cluster. The SDC sets
+  no fanout limit, and the top's repair limit of 24 loads is not reached.
+- The equivalence check compares registers and outputs, and the spare
+  gates' outputs are open, so the spares take no part in it. Revision D's
+  sign-off runs it with no setting for them (run R29).
 
 Two points were left to the interface specification. An empty bitmap is
 dropped with nothing reported at the ports. The window of the revision B

@@ -53,3 +53,13 @@ $(IMAGE_DIR)/lag_slice_revc_final.png: $(IMAGE_REVC_SLICE_DB) flow/slice_image.t
 
 $(IMAGE_DIR)/lag_top_revc_final.png: $(IMAGE_REVC_TOP_DB) $(IMAGE_REVC_SLICE_DB) flow/top/image.tcl
 	$(call draw_image,IMAGE_DB=$< IMAGE_SLICE_DB=$(IMAGE_REVC_SLICE_DB) IMAGE_VIEW=kinds IMAGE_WIDTH=1000,flow/top/image.tcl)
+
+# Revision D's top with every spare cluster highlighted, the slices' too
+IMAGE_REVD_SLICE_DB = $(abspath $(REVD_SLICE_DIR)/6_final.odb)
+IMAGE_REVD_TOP_DB = $(abspath $(REVD_TOP_DIR)/final.odb)
+
+.PHONY: images-revd
+images-revd: $(IMAGE_DIR)/lag_top_revd_final.png
+
+$(IMAGE_DIR)/lag_top_revd_final.png: $(IMAGE_REVD_TOP_DB) $(IMAGE_REVD_SLICE_DB) flow/revd/image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_SLICE_DB=$(IMAGE_REVD_SLICE_DB) IMAGE_WIDTH=1000,flow/revd/image.tcl)
