@@ -1,7 +1,6 @@
 # Destination-resolution block
 
-.PHONY: all ci check-floorplan check-top-floorplan signoff signoff-reva signoff-slice signoff-top handoff \
-  release release-reva release-revb release-revc
+.PHONY: all ci check-floorplan check-top-floorplan signoff signoff-reva signoff-slice signoff-top handoff release
 
 # Options of every sign-off run: SIGNOFF_FLAGS=--release applies the release
 # bars, and SIGNOFF_JOBS sets the cores of each run
@@ -23,6 +22,8 @@ include flow/checks.mk
 -include murphi/model.mk
 include flow/revb.mk
 include flow/revc.mk
+include flow/revd.mk
+include flow/reve.mk
 include flow/reports.mk
 include flow/images.mk
 include flow/tests.mk
@@ -66,22 +67,39 @@ signoff-top: top-final top-views check-top-floorplan
 	exit $$status
 
 # Hand-off views of both levels of every revision: GDS, LEF, Liberty of
-# each corner, netlist, parasitics and constraints, with a manifest each
+# each corner, netlist, parasitics and constraints, with a manifest each.
+# Revision E's slice is revision D's.
 HANDOFF_DIR := build/handoff
-handoff: slice-final slice-views top-final top-views revb-slice-final revb-slice-views revb-top-final revb-top-views revc-top
+
+.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve
+
+handoff: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve
+
+handoff-reva: slice-final slice-views top-final top-views
 	bash scripts/handoff.sh A $(SLICE_DIR) $(TOP_DIR) $(HANDOFF_DIR)/reva
+
+handoff-revb: revb-slice-final revb-slice-views revb-top-final revb-top-views
 	bash scripts/handoff.sh B $(REVB_SLICE_DIR) $(REVB_TOP_DIR) $(HANDOFF_DIR)/revb
+
+handoff-revc: revc-top
 	bash scripts/handoff.sh C $(REVC_SLICE_DIR) $(REVC_TOP_DIR) $(HANDOFF_DIR)/revc
 
-# Release: one run that builds the databases of revisions A, B and C, signs
-# off all six configurations at the release bars with every own check of
-# each revision, and writes the hand-off of all three. This make builds every
-# database, so that no two makes build the same file; the sign-off of a
-# revision starts as soon as its databases are done. Run it as make -j3
-# release: the builds of revisions A and B, of revision C, and one sign-off
-# side by side. Every step runs, and the target fails if any of them failed.
+handoff-revd: revd-top
+	bash scripts/handoff.sh D $(REVD_SLICE_DIR) $(REVD_TOP_DIR) $(HANDOFF_DIR)/revd
+
+handoff-reve: reve-top
+	bash scripts/handoff.sh E $(REVD_SLICE_DIR) $(REVE_TOP_DIR) $(HANDOFF_DIR)/reve
+
+# Release 1.2: one run that builds revisions C, D and E, signs off revision
+# D's two configurations and revision E's at the release bars with every own
+# check of both, and writes the hand-off of C, D and E. It prints the MD5
+# sums of revision C's routed netlists and top DEF, which must equal release
+# 1.1's. Revisions A and B stand from release 1.1 (release-1.1 rebuilds
+# them). Every step runs, and the target fails if any of them failed.
 RELEASE_JOBS ?= 4
 RELEASE_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_JOBS)
+
+.PHONY: release-reva release-revb release-revc release-revd release-revd-slice release-revd-top release-reve release-1.1
 
 release-reva: slice-final slice-views check-floorplan top-final top-views check-top-floorplan
 	$(RELEASE_MAKE) signoff-reva
@@ -92,11 +110,33 @@ release-revb: revb-sources revb-slice-synth revb-slice-final revb-slice-views re
 release-revc: revc-top revb-slice-final revb-top-final
 	$(RELEASE_MAKE) signoff-revc
 
+# The tops of revisions D and E each need revision D's slice signed off
+release-revd: release-revd-slice release-revd-top
+
+release-revd-slice: revd-slice
+	$(RELEASE_MAKE) signoff-slice-revd
+
+release-revd-top: revd-top release-revd-slice
+	$(RELEASE_MAKE) signoff-top-revd
+
+release-reve: reve-top release-revd-slice
+	$(RELEASE_MAKE) signoff-reve
+
 release:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k release-reva release-revb release-revc || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k release-revd release-reve || status=1; \
+	$(MAKE) --no-print-directory check-spares-faults || status=1; \
+	$(MAKE) --no-print-directory handoff-revc handoff-revd handoff-reve || status=1; \
+	md5sum $(REVC_SLICE_DIR)/6_final.v $(REVC_TOP_DIR)/final.v $(REVC_TOP_DIR)/final.def; \
 	echo "release: exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Release 1.1: revisions A, B and C, as R28 ran it with make -j3
+release-1.1:
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k release-reva release-revb release-revc || status=1; \
+	$(MAKE) --no-print-directory handoff-reva handoff-revb handoff-revc || status=1; \
+	echo "release-1.1: exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # Continuous integration

@@ -583,7 +583,8 @@ read completes with SLVERR and data 0 while the link is down (LINK is 0).
      - ECC_LOG n
      - RO
      - ``[31]`` valid, ``[30]`` uncorrectable, ``[10:0]`` bucket of the first
-       ECC event of slice n since the last CLEAR_ECC
+       ECC event of slice n since the last CLEAR_ECC (revision E prefers the
+       first uncorrectable one, see `Revision E ECC log`_)
 
 Commands
 ~~~~~~~~
@@ -788,8 +789,9 @@ ECC counters and logs
 
 Each slice reports every corrected and every uncorrectable lookup. ECC_COUNT n
 counts them, and ECC_LOG n holds the bucket of the first one since the last
-CLEAR_ECC or core reset. Each event also sets IRQ_STATUS.ECC_CORRECTED or
-ECC_UNCORRECTABLE.
+CLEAR_ECC or core reset. In revision E an uncorrectable event replaces a
+logged corrected one (see `Revision E ECC log`_). Each event also sets
+IRQ_STATUS.ECC_CORRECTED or ECC_UNCORRECTABLE.
 
 Migration and packet order
 --------------------------
@@ -828,6 +830,58 @@ group or bucket range reads no slot and never counts. A slice whose copy is
 already stable never blocks a COMMIT with ordinary traffic, so a partly
 committed bucket can still complete. QUERY, CLEAR, WR_BUCKET and every other
 op behave as in revision A, and the reply is presented at the same edge.
+
+Revision E ECC log
+------------------
+
+In revisions A to D, ECC_LOG n holds the first ECC event of slice n since the
+last CLEAR_ECC or core reset, whatever its kind. An uncorrectable event that
+follows a corrected one is counted and sets IRQ_STATUS.ECC_UNCORRECTABLE, but
+its bucket is not logged, so you cannot find the corrupted bucket from the
+registers.
+
+Revision E logs the first uncorrectable event in preference. The fields of
+ECC_LOG n are unchanged, and an event of slice n loads them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECC_LOG n holds
+     - Event
+     - Revisions A to D
+     - Revision E
+   * - Nothing (``[31]`` is 0)
+     - Corrected or uncorrectable
+     - Logged
+     - Logged
+   * - A corrected event
+     - Corrected
+     - Kept
+     - Kept
+   * - A corrected event
+     - Uncorrectable
+     - Kept
+     - Replaced by the new event
+   * - An uncorrectable event
+     - Corrected or uncorrectable
+     - Kept
+     - Kept
+
+In revision E, once ``[30]`` reads 1, the log holds the bucket of the first
+uncorrectable lookup of the slice since the last clear, and it does not change
+until the next CLEAR_ECC or core reset. While ``[31]`` reads 1 and ``[30]``
+reads 0, the slice has had no uncorrectable event since the clear, and the log
+holds its first corrected one.
+
+ECC_COUNT, IRQ_STATUS and CLEAR_ECC behave as in revision D. In every
+revision, an event in the cycle of a CLEAR_ECC is counted and logged after the
+clear, whatever the log held before it. A core reset clears the counters and
+logs, and the first event after it is logged whatever its kind.
+
+To find each corrupted bucket in turn, read ECC_LOG n after
+IRQ_STATUS.ECC_UNCORRECTABLE is set, rewrite the logged bucket with WR_BUCKET
+and then issue CLEAR_ECC. Note that an event between your read and the clear
+is cleared with the rest and is not logged.
 
 Recovery after a core reset
 ---------------------------
