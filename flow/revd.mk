@@ -135,6 +135,7 @@ flat-timing-revd:
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_NETLIST=$(REVD_SLICE_NETLIST) \
 	  FLAT_SLICE_SPEF=$(REVD_SLICE_DIR)/6_final.spef FLAT_TOP_NETLIST=$(REVD_TOP_NETLIST) \
 	  FLAT_TOP_SPEF=$(REVD_TOP_DIR)/final.spef FLAT_DIR=$(REVD_DIR)/flat_timing
+	tclsh scripts/compare_flat.tcl $(REVD_DIR)/flat_timing tests/cases/flat_revc_r28.txt 10 5 5
 
 # Every step runs, and the target fails if any of them failed
 signoff-revd: revd-top

@@ -31,6 +31,23 @@ min = 0.020
 figure = "hold_slack_ns"
 min = 0.005
 
+# Revision C's clock as R28 measured it, within 5 ps: its latency of
+# 179.0 ps, skew of 30.0 ps and clock slew of 36.9 ps
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.1740
+max = 0.1840
+
+[[goal]]
+figure = "clock_skew_ns"
+min = 0.0250
+max = 0.0350
+
+[[goal]]
+figure = "clock_slew_ps"
+min = 31.9
+max = 41.9
+
 # The top's sequencer ignores the replies of a slice that has committed a
 # bucket, so this bench checks the slice's own replies to COMMIT and QUERY
 [[extra_bench]]

@@ -63,6 +63,23 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.005
 
+# Revision C's clock as R28 measured it, within 5 ps: its latency of
+# 410.0 ps, skew of 50.7 ps and clock slew of 50.1 ps
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.4050
+max = 0.4150
+
+[[goal]]
+figure = "clock_skew_ns"
+min = 0.0457
+max = 0.0557
+
+[[goal]]
+figure = "clock_slew_ps"
+min = 45.1
+max = 55.1
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lag_top_func.sdc"]
