@@ -641,6 +641,164 @@ The top's own cells take 2% of the block's power and the register files
 inside the slices 77% (8 x 27.93 mW). Revision C saves 6.5 mW of the
 block's power, 6.4 mW of it in the slices; the top's logic saves 0.05 mW.
 
+Revisions D and E
+~~~~~~~~~~~~~~~~~
+
+Revision C's base layers hold no spare cells, so once they are released no
+change of function could be made in the metal layers alone. Revision D adds
+spare cells to revision C at both levels, and revision E is the first
+metal-only change on revision D's base layers.
+
+Revision D starts from revision C's routed database of each level before
+fill (``6_route.odb`` of the slice, ``9_eco2.odb`` of the top). A scripted
+stage (``flow/revd/slice_spares.tcl`` and ``flow/revd/top_spares.tcl``)
+adds the spare clusters in free sites with every cell of revision C locked,
+ties their inputs and routes the tie nets. Revision C's own finish, GDS and
+view scripts then fill the rows and write revision D's database, views and
+GDS in ``build/revd`` (targets ``revd-slice`` and ``revd-top``). Revision
+D's top reads revision D's slice views. Revision C's scripts are not
+changed, and it still rebuilds with its released netlists.
+
+Spare clusters
+^^^^^^^^^^^^^^
+
+A metal fix in this design changes a load, enable or select term in front of
+registers, as revision B's compare qualifier and revision E's log rule do.
+Such a change needs a second term in one stage (NAND2, NOR2, AOI21, OAI21),
+either polarity of a register (the scan flops have only QN, so inverters),
+a buffer for a new wire of some length, and an XOR for a compare bit or a
+polarity repair. A cluster therefore holds these cells, all RVT, whose leakage
+is lowest among the flavours that the flow uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Cell
+     - Count
+     - Width
+     - Use
+   * - INVx2
+     - 2
+     - 0.216 um
+     - polarity of a register's QN, or of a new term
+   * - BUFx2
+     - 2
+     - 0.270 um
+     - a new wire longer than a few cells
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.324 um
+     - a two-input term
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 0.432 um
+     - a term added to an existing select in one stage
+   * - XOR2x2
+     - 1
+     - 0.594 um
+     - a compare bit or a polarity repair
+   * - TIELOx1
+     - 1
+     - 0.162 um
+     - ties the cluster's 20 inputs low
+
+A cluster is 3.888 um of one row, 1.050 um2. The gates are the x1 and larger
+sizes, because the flow keeps the xp cells out of the design for their
+difficult pin access (design review, RD-3). The clusters hold no flop
+(RD-1): a spare flop is either an unclocked register or a new sink on the
+clock tree that revision D keeps, so a change that needs a new register
+stays a base-layer change. The SDC sets no fanout limit, and one TIELOx1 per
+cluster ties its 20 inputs, under the top's repair limit of 24 loads.
+Outputs stay open. Spare cells are named ``spare_<cluster>_<kind><n>``
+(``spare_n04_aoi0``), fixed, and marked do-not-touch.
+
+Clusters stand on a grid, at the free legal sites nearest each point, with
+every other cell locked during legalization. The reach that a metal fix can
+afford sets the pitch: every standard cell of the slice and of the north
+strip must lie within 18 um of a complete cluster. On a square grid of pitch
+p the farthest cell lies p/sqrt(2) from a point, so a pitch of 25 um is the
+most that the reach allows, with little room for the sites that
+legalization takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 18 20
+
+   * - Level and area
+     - Grid
+     - Clusters
+     - Spare area
+     - Farthest cell
+   * - Slice, the whole core
+     - 4 by 5 points, 21.0 by 24.3 um apart
+     - 20
+     - 21.0 um2, 0.63%
+     - 17.3 um
+   * - Top, north strip (21.6 um tall)
+     - 16 points 22.5 um apart on its middle row
+     - 16
+     - 16.8 um2
+     - 16.0 um
+   * - Top, south strip (5.4 um tall, port buffers only)
+     - 8 points 45.1 um apart
+     - 8
+     - 8.4 um2
+     - not judged
+   * - Top, both strips
+     -
+     - 24
+     - 25.2 um2, 0.72%
+     -
+
+A slice point that falls in a macro moves to the macro's nearest side, 2.5 um
+out, so that its cluster stands together beside it. The vertical channels
+and the row channel get no spares, since they stay plain. The area shares
+are of revision C's standard-cell area, 3,340.6 um2 in the slice and
+3,476.9 um2 at the top, against the budget of 1% (RD-2). Revision C leaves
+45.8% of the slice's core free, so the spares take under 0.5% of the free
+area. The figures come from R29, and ``make check-spares`` measures them on
+the final databases.
+
+Revision D's goals are revision C's, with the area and power goals raised by
+the spares: 3,454 um2 and 3,535 um2 of cells, and power raised by the
+spares' leakage at TT as OpenSTA gives it: 24.5 nW a slice, and at the top
+29.4 nW for its own clusters and 225 nW with the eight slices' (R29).
+
+Revision E
+^^^^^^^^^^
+
+In revisions A to D each slice's ECC log loads on the first event since a
+CLEAR_ECC or core reset, so an uncorrectable event that follows a corrected
+one is counted but not logged. Revision E adds the term ``uncorrectable &
+~log_uncorrectable`` to the log's load condition, with no new flop
+(``eco/reve/1_ecc_log_rtl.patch`` on revision B's patched sources; the model
+and bench change is ``eco/reve/2_ecc_log_tb.patch``). The interface
+specification, section ECC log in revision E, gives the rule.
+
+The ECO (``flow/reve/top_eco.tcl``, target ``reve-top``) works on revision
+D's final top. In the netlist the load select of each slice's log is an
+inverter's output, ``load``, that the D-pin logic of the flag and of all
+eleven bucket bits shares. The inverter's input is its complement, which
+also feeds the hold term of the same multiplexers. The script finds the
+select by query as the one inverted net that those twelve registers' D-pin
+cones share, and it takes the QN pins of ``uncorrectable_reg`` and
+``log_uncorrectable_reg`` and the inverters that synthesis put on them. It
+then builds the complement of the new load from one gate and one inverter of
+the nearest cluster that has both free, in one of two forms, and puts it at
+every load of the old complement:
+
+.. code-block:: text
+
+   oai:  new_load   = OAI21(~uncorrectable, log_uncorrectable, ~load)
+         ~new_load  = INV(new_load)
+   aoi:  load_copy  = INV(~load)
+         ~new_load  = AOI21(uncorrectable, ~log_uncorrectable, load_copy)
+
+A cluster holds one AOI21, one OAI21 and two inverters, so it serves two
+slices. Every changed net is routed again in metal only, and no cell is
+added, removed, resized or moved.
+
 Clocks, resets and test
 -----------------------
 

@@ -283,3 +283,24 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - as R23 and R27
      - as R23 and R27
+   * - `R29 <R29-revd-spares.rst>`_
+     - revision D: 20 spare clusters in the slice and 24 at the top, on
+       revision C's routed databases
+     - slice: GDS and SIGNOFF PASS; top: routing the tie nets
+     - slice +37.0
+     - 0
+     - slice +9.3
+     - 0
+     - slice 0 router violations and deck passes; top 57, then 2,660 with
+       1,147 nets routed again
+     - 3,362 (slice cells)
+   * - `R30 <R30-reve-function.rst>`_
+     - revision E: the ECC log patches, ``test=ecc_log`` and the ECO's
+       queries on a scratch top
+     - function checks of ``lag_top_reve``; ECO edits without route
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 

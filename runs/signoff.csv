@@ -41,6 +41,20 @@ lag_slice_revc,setup_slack_ns,0.03688
 lag_slice_revc,synth_cells,21588
 lag_slice_revc,timed_endpoints,17494
 lag_slice_revc,wire_length_um,143858
+lag_slice_revd,bench_copy_rate,1
+lag_slice_revd,bench_lookup_rate,1
+lag_slice_revd,cell_area_um2,3361.56
+lag_slice_revd,core_area_um2,10189.2
+lag_slice_revd,die_area_um2,10637.5
+lag_slice_revd,excepted_endpoints,0
+lag_slice_revd,exceptions,1
+lag_slice_revd,hold_slack_ns,0.009298
+lag_slice_revd,period_ns,1
+lag_slice_revd,power_mw,35.3352
+lag_slice_revd,setup_slack_ns,0.036984
+lag_slice_revd,synth_cells,21588
+lag_slice_revd,timed_endpoints,17494
+lag_slice_revd,wire_length_um,144005
 lag_top,bench_copy_rate,1
 lag_top,bench_lookup_rate,1
 lag_top,cell_area_um2,3764.06

@@ -20,14 +20,16 @@ start = "build/revc/lag_top/9_eco2.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision D is revision C's routed top with spare cells added in free sites"
 
-# Revision C's goals raised by the spare cells' budget and leakage
+# Revision C's goals raised by the spare cells' budget of 1% and by their
+# leakage at TT, 29.4 nW for the top's 288 spare cells and 196 nW for the
+# eight slices' 1,920, as OpenSTA reports them
 [[goal]]
 figure = "cell_area_um2"
 max = 3535
 
 [[goal]]
 figure = "power_mw"
-max = 292.5005
+max = 292.50023
 
 [[goal]]
 figure = "setup_slack_ns"

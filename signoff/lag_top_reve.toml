@@ -53,7 +53,7 @@ max = 3535
 
 [[goal]]
 figure = "power_mw"
-max = 292.5005
+max = 292.50023
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -103,10 +103,9 @@ proc points_beside_macros {points margin_um} {
 }
 
 # Add a cluster at each grid point and legalize the new cells with every
-# other cell locked, so that nothing of the routed design moves. Padding, in
-# sites, keeps each new cell that far from its neighbours. Returns the new
-# cells.
-proc add_spare_clusters {prefix points {padding 0}} {
+# other cell locked, so that nothing of the routed design moves. Returns
+# the new cells.
+proc add_spare_clusters {prefix points} {
   set block [ord::get_db_block]
   set cells {}
   set number 0
@@ -124,14 +123,7 @@ proc add_spare_clusters {prefix points {padding 0}} {
       lappend locked $inst
     }
   }
-  set names [get_cells [lmap inst $cells { $inst getName }]]
-  if {$padding} {
-    set_placement_padding -instances $names -left $padding -right $padding
-  }
   detailed_placement
-  if {$padding} {
-    set_placement_padding -instances $names -left 0 -right 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -198,35 +190,6 @@ proc unroute_around {inst margin_um} {
   return $count
 }
 
-# Take the wires off every signal net whose global route crosses one of the
-# cells on the given layers, so that the router routes it again beside the
-# new pins. Clock nets keep their wires. Returns the count.
-proc unroute_over {insts layers} {
-  set boxes [lmap inst $insts { $inst getBBox }]
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-    set crosses 0
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ni $layers} continue
-      set box [$guide getBox]
-      foreach cell $boxes {
-        if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
-            && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
-          set crosses 1
-          break
-        }
-      }
-      if {$crosses} break
-    }
-    if {$crosses} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 # Take the wires off the nets that the router's violations name, and off
 # the nets of every cell within a margin of a violation. Returns the count.
 proc unroute_violations {report margin_um} {
@@ -269,16 +232,19 @@ proc unroute_violations {report margin_um} {
 # Route the new nets on the routed design. Where the router stops on a pin
 # that it finds no access to, route the nets around that cell again; where
 # it leaves violations, route the nets at and around them again, twice at
-# most.
-proc route_spares {stage drc_report} {
+# most. Iterations default to the flow's.
+proc route_spares {stage drc_report {iterations {}}} {
   global route_iterations
+  if {$iterations eq ""} {
+    set iterations $route_iterations
+  }
   set block [ord::get_db_block]
   global_route -end_incremental
   set repairs 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+      detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {

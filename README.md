@@ -29,6 +29,17 @@ R26's MD5 sums, and its revision C netlists those of R27's build. Later
 commits add only the run records and this README. Release 1.0 (`8e77319`,
 R23) held revisions A and B.
 
+**Revisions D and E, towards release 1.2, are in progress.** Revision D
+adds spare cell clusters to revision C's routed databases at both levels,
+and revision E is a metal-only change on revision D's top that makes the
+ECC log keep the first uncorrectable event (`doc/plan.rst`, section
+Revisions D and E; interface specification, section Revision E ECC log).
+Revision D's slice passes sign-off with its own checks (R29). Revision D's
+top is still being routed: its tie nets in the north strip left router
+violations in two tries (R29). Revision E's patches and its test pass the
+function checks, and the test fails on revision D's sources (R30); its ECO
+has not run on revision D's top yet.
+
 Three revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
 A with one functional ECO on the routed slice that closes the erratum: each
@@ -65,8 +76,9 @@ shift, reset-x, flat timing in both modes, and the ECO flop check of
 revision B) and hand-off views, and release 1.1 from one clean run (R28).
 Open: the south row's slice clock pins at 261.6 to 264.1 ps against the
 goal of 260 ps; the top's 2,556 hold buffers against the goal of 2,000;
-and the slice's 1,374 against 1,000, which `signoff/pending` lists. The
-weak points are listed below the table.
+and the slice's 1,374 against 1,000. `signoff/pending` lists all three.
+Revisions D and E are open as stated above. The weak points are listed
+below the table.
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
@@ -76,7 +88,9 @@ and `28b67e6` (clean checkout), R24 and R26 on `97f4732`, R25 on
 `97f4732` and `2257d7c`, R27 on `56776d7` (revision C's top, its
 own checks, reports and sign-off runs), R28 on `3a15e4c` (the top bench's
 runs) and `893d6e0` (the clean release run, whose sign-off figures of all
-six configurations equal those that `runs/signoff.csv` records).
+six configurations equal those that `runs/signoff.csv` records), R29 on
+`660fdda` and `279504c` (revision D's slice and the top's first tries),
+and R30 on `279504c` (revision E's function checks).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -170,7 +184,7 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, the slices of revisions A and C through global placement, the floorplan check and `signoff run --early` on both levels and on revision C's slice |
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, revision E's bench, the slices of revisions A and C through global placement, the floorplan check and `signoff run --early` on both levels and on revision C's slice |
 | `make tests` | The bench runs outside the sign-off bench: SEC-DED at every bit through a bucket bank backdoor, and the activity bit of every bucket |
 | `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
 | `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
@@ -192,13 +206,18 @@ Debian package `rumur`.
 | `make cell-count clock-stages hold-chains` | Report the routed levels' cells by kind, the top's clock tree stage by stage, and the hold chains against their slack. Give `SLICE_DIR=build/revc/lag_slice TOP_DIR=build/revc/lag_top` for revision C |
 | `make power-kinds` | The cell count with each kind's power, from the sign-off run's power of each instance (`REPORTS_SLICE_SIGNOFF` and `REPORTS_TOP_SIGNOFF` name the runs) |
 | `make images images-revc` | Draw the layout pictures in `doc/images` from the final databases |
-| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva`, `revb` and `revc`, each with a manifest |
+| `make revd-slice revd-top` | Revision D: spare clusters on revision C's routed databases, then revision C's fill, GDS and views, in `build/revd` |
+| `make check-spares check-spares-faults` | Judge revision D's spare clusters (complete, tied, outside the channels, within 18 um of every cell, at most 1% of the area), and show the check failing on four faulty copies |
+| `make reve-synth reve-top` | Revision E: its RTL synthesized alone for equivalence, and the metal-only ECO on revision D's final top, in `build/reve` |
+| `make signoff-revd signoff-reve` | Sign-off of revisions D and E with their own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, and the spare cell check |
+| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `reve`, each with a manifest (`make handoff-revd` writes one) |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
-| `make -j3 release` | Release: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then `make handoff` |
+| `make -j3 release` | Release 1.2: builds revisions C, D and E, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve` with every own check of D and E, the spare check's faults, and the hand-off of C, D and E, and prints revision C's MD5 sums. Not run yet |
+| `make -j3 release-1.1` | Release 1.1: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then their hand-off |
 
-`make -j3 release` from a clean clone of `893d6e0` with an empty build
-folder ended with exit status 0 after 6 h 40 min (24,034 s, R28), beside
+`make -j3 release` (now `release-1.1`) from a clean clone of `893d6e0`
+with an empty build folder ended with exit status 0 after 6 h 40 min (24,034 s, R28), beside
 CI for one hour: the databases of all three revisions took 3 h 56 min
 (`slice-final slice-views` 1 h 8 min for revision A and 1 h 14 min for
 revision C side by side, revision B's slice 37 min after revision A's, the
