@@ -103,12 +103,21 @@ all. Routing the tie nets was harder there.
      - the tie nets, then, twice at most, the nets named in the remaining
        violations and those of every cell within 1 um of them, each route
        stopped at 16 iterations
+     - stopped on DRT-1231 at the same pin as try 2, routed again with the
+       208 nets within 2 um of that cell, then the same 57 violations as
+       try 1; the nets within 1 um of them were 1,026, and the run was
+       stopped before routing them, since try 2 had shown where that leads
+   * - 4
+     - as try 3, but only the nets that the violations name (42, the tie
+       nets among them)
      - running as this record was written
 
-The second try shows that the north strip has no room to route a thousand
-of its nets again at once: revision C's route of them came from the whole
-flow. The third follows the project's top ECO rounds, which route again
-only at and around what is left.
+The router keeps the wires that it finds and routes only the nets without
+them, which is why try 1 could not move the wires over the spare pins and
+stayed at 57 from its 4th iteration. The second try shows that the north
+strip has no room to route a thousand of its nets again at once among the
+kept wires: revision C's route of them came from the whole flow. The
+fourth routes again only the 33 nets whose wires meet the tie nets.
 
 Not run yet: the top's finish, views and sign-off, its scan shift, reset-x,
 flat timing and the comparison with revision C's flat figures, the spare

@@ -190,8 +190,8 @@ proc unroute_around {inst margin_um} {
   return $count
 }
 
-# Take the wires off the nets that the router's violations name, and off
-# the nets of every cell within a margin of a violation. Returns the count.
+# Take the wires off the nets that the router's violations name, and with
+# a margin above 0 off the nets of every cell within it. Returns the count.
 proc unroute_violations {report margin_um} {
   set block [ord::get_db_block]
   set channel [open $report]
@@ -208,6 +208,7 @@ proc unroute_violations {report margin_um} {
         incr count
       }
     }
+    if {$margin_um <= 0} continue
     set margin [ord::microns_to_dbu $margin_um]
     set left [expr {[ord::microns_to_dbu $x0] - $margin}]
     set bottom [expr {[ord::microns_to_dbu $y0] - $margin}]
@@ -229,10 +230,13 @@ proc unroute_violations {report margin_um} {
   return $count
 }
 
-# Route the new nets on the routed design. Where the router stops on a pin
-# that it finds no access to, route the nets around that cell again; where
-# it leaves violations, route the nets at and around them again, twice at
-# most. Iterations default to the flow's.
+# Route the new nets on the routed design. The router keeps the wires that
+# it finds and routes only the nets without them. Where it stops on a pin
+# that it finds no access to, route the nets around that cell again. Where
+# it leaves violations, route again the nets that they name, twice at most:
+# on the top's north strip the nets within 1 um of 57 violations were 1,026,
+# and 1,147 nets routed again at once left 2,660 (R29). Iterations default
+# to the flow's.
 proc route_spares {stage drc_report {iterations {}}} {
   global route_iterations
   if {$iterations eq ""} {
@@ -253,9 +257,9 @@ proc route_spares {stage drc_report {iterations {}}} {
       incr repairs
       file copy -force $drc_report [file rootname $drc_report]_$attempt.rpt
       global_route -start_incremental
-      set unrouted [unroute_violations $drc_report 1.0]
+      set unrouted [unroute_violations $drc_report 0]
       global_route -end_incremental
-      puts "$stage: route $attempt left $violations violations; $unrouted nets at and around them to route again"
+      puts "$stage: route $attempt left $violations violations; $unrouted nets that they name to route again"
       continue
     }
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]

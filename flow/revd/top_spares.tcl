@@ -50,8 +50,8 @@ puts [format "spares: %d clusters, %d cells, %.2f um2" $clusters $count $area]
 # between the tie nets and the wires around 9 of the north strip's clusters,
 # unchanged from its 4th to its 64th iteration, and a second that routed
 # again the 1,147 nets crossing a spare cell left 2,660 across the strip
-# (R29). The route therefore stops after 16 iterations, and the nets at and
-# around what remains are routed again.
+# (R29). The route therefore stops after 16 iterations, and the nets that
+# the remaining violations name are routed again.
 set_thread_count 12
 route_spares spares $report_dir/spares_drc.rpt 16
 
