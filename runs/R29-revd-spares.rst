@@ -108,18 +108,27 @@ all. Routing the tie nets was harder there.
        try 1; the nets within 1 um of them were 1,026, and the run was
        stopped before routing them, since try 2 had shown where that leads
    * - 4
-     - as try 3, but only the nets that the violations name (42, the tie
-       nets among them)
-     - running as this record was written
+     - as try 3, but only the nets that the violations name, 38 with the
+       tie nets among them
+     - stopped on DRT-1231 at the same pin and went on as in try 3; 57
+       violations; the 38 nets routed again came back to the same 57, at
+       clusters n01 to n10 and naming the same 32 nets besides the tie
+       nets; stopped before the second repair, as the session ended
 
 The router keeps the wires that it finds and routes only the nets without
 them, which is why try 1 could not move the wires over the spare pins and
 stayed at 57 from its 4th iteration. The second try shows that the north
 strip has no room to route a thousand of its nets again at once among the
 kept wires: revision C's route of them came from the whole flow. The
-fourth routes again only the 33 nets whose wires meet the tie nets.
+fourth routed again only the nets whose wires meet the tie nets, and the
+router put them and the tie nets back where they conflicted before. Routing
+the tie nets cleanly at these ten clusters needs another approach, for
+example routing them with every other net held as a fixed special net, or
+cluster sites chosen where the north strip's M2 and M3 tracks are free.
+Each top route took 35 to 45 minutes with its 15 to 20 minute first
+iteration.
 
-Not run yet: the top's finish, views and sign-off, its scan shift, reset-x,
+Not run yet, since the top has no clean route: the top's finish, views and sign-off, its scan shift, reset-x,
 flat timing and the comparison with revision C's flat figures, the spare
 cell check of the top and its failure on the faulty copies of
 ``tests/cases/spare_faults.tcl``, which needs the top's database.

@@ -286,13 +286,13 @@ setup uncertainty. Area is the standard-cell area without fill.
    * - `R29 <R29-revd-spares.rst>`_
      - revision D: 20 spare clusters in the slice and 24 at the top, on
        revision C's routed databases
-     - slice: GDS and SIGNOFF PASS; top: routing the tie nets
+     - slice: GDS and SIGNOFF PASS; top: the tie nets' route, not clean
      - slice +37.0
      - 0
      - slice +9.3
      - 0
-     - slice 0 router violations and deck passes; top 57, then 2,660 with
-       1,147 nets routed again
+     - slice 0 router violations and deck passes; top 57 in three tries,
+       2,660 with 1,147 nets routed again
      - 3,362 (slice cells)
    * - `R30 <R30-reve-function.rst>`_
      - revision E: the ECC log patches, ``test=ecc_log`` and the ECO's

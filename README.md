@@ -35,8 +35,9 @@ and revision E is a metal-only change on revision D's top that makes the
 ECC log keep the first uncorrectable event (`doc/plan.rst`, section
 Revisions D and E; interface specification, section Revision E ECC log).
 Revision D's slice passes sign-off with its own checks (R29). Revision D's
-top is still being routed: its tie nets in the north strip left router
-violations in two tries (R29). Revision E's patches and its test pass the
+top has no clean route yet: its tie nets left 57 router violations at ten
+of the north strip's clusters in three tries, and 2,660 when the nets
+crossing the spares were routed again too (R29). Revision E's patches and its test pass the
 function checks, and the test fails on revision D's sources (R30); its ECO
 has not run on revision D's top yet.
 
@@ -89,8 +90,9 @@ and `28b67e6` (clean checkout), R24 and R26 on `97f4732`, R25 on
 own checks, reports and sign-off runs), R28 on `3a15e4c` (the top bench's
 runs) and `893d6e0` (the clean release run, whose sign-off figures of all
 six configurations equal those that `runs/signoff.csv` records), R29 on
-`660fdda` and `279504c` (revision D's slice and the top's first tries),
-and R30 on `279504c` (revision E's function checks).
+`660fdda` to `6f2c499` (revision D's slice on `660fdda`, the top's tries
+on the later commits), and R30 on `279504c` (revision E's function
+checks).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
