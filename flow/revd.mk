@@ -8,6 +8,7 @@ REVD_TOP_NETLIST := $(REVD_TOP_DIR)/final.v
 REVD_SLICE_VIEWS := $(REVD_SLICE_DIR)/views/$(SLICE).lef $(foreach corner,SS TT FF,$(REVD_SLICE_DIR)/views/$(SLICE)_$(corner).lib)
 REVD_TOP_VIEWS := $(REVD_TOP_DIR)/views/$(TOP_NAME).lef $(foreach corner,SS TT FF,$(REVD_TOP_DIR)/views/$(TOP_NAME)_$(corner).lib)
 REVD_SPARES := flow/revd/spares.tcl
+REVD_HELD := flow/revd/free_sites.tcl flow/revd/held_route.tcl
 
 # Every stage runs with revision C's settings, in revision D's folders
 REVD_SLICE_ENV = FLOW_REVISION=C TOP=$(SLICE) OUT_DIR=$(REVD_SLICE_DIR) SDC=$(SLICE_SDC) SPARE_START=$(REVC_SLICE_DIR)
@@ -66,7 +67,7 @@ $(REVD_SLICE_DIR)/views/$(SLICE)_%.lib: $(REVD_SLICE_DIR)/6_final.odb flow/slice
 
 # Top: spares on revision C's routed top before fill, read with revision
 # D's slice views, then revision C's fill, GDS and views
-$(REVD_TOP_DIR)/9_eco2.odb: $(REVC_TOP_DIR)/9_eco2.odb $(REVD_SLICE_VIEWS) flow/revd/top_spares.tcl $(REVD_SPARES) $(TOP_STAGE)
+$(REVD_TOP_DIR)/9_eco2.odb: $(REVC_TOP_DIR)/9_eco2.odb $(REVD_SLICE_VIEWS) flow/revd/top_spares.tcl $(REVD_SPARES) $(REVD_HELD) $(TOP_STAGE)
 	$(call revd_stage,$(REVD_TOP_DIR),spares,$(REVD_TOP_ENV),$(TOP_OPENROAD) flow/revd/top_spares.tcl)
 	@cat $(REVD_TOP_DIR)/reports/spares_summary.rpt
 

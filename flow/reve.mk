@@ -43,7 +43,7 @@ reve-top: revd-top reve-sources
 
 reve-top-build: $(REVE_TOP_DIR)/1_synth.v $(REVE_TOP_DIR)/final.gds $(REVE_TOP_VIEWS)
 
-$(REVE_TOP_DIR)/final.odb: $(REVD_TOP_DIR)/final.odb $(REVD_TOP_DIR)/final.spef flow/reve/top_eco.tcl $(REVD_SPARES) $(TOP_STAGE)
+$(REVE_TOP_DIR)/final.odb: $(REVD_TOP_DIR)/final.odb $(REVD_TOP_DIR)/final.spef flow/reve/top_eco.tcl $(REVD_SPARES) $(REVD_HELD) $(TOP_STAGE)
 	$(call revd_stage,$(REVE_TOP_DIR),eco,$(REVE_TOP_ENV),$(TOP_OPENROAD) flow/reve/top_eco.tcl)
 	@cat $(REVE_TOP_DIR)/reports/eco_summary.rpt
 

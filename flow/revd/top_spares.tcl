@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] .. slice_reports.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] free_sites.tcl]
+source [file join [file dirname [info script]] held_route.tcl]
 set_thread_count $openroad_threads
 
 set start_dir $::env(SPARE_START)
@@ -36,8 +38,14 @@ set_global_routing_layer_adjustment $top_min_routing_layer-$top_max_routing_laye
 global_route -start_incremental
 set north_points [spare_grid $north 16 1]
 set south_points [spare_grid $south 8 1]
+
+# The spares go only on free sites that no M1 wire or V1 via of a signal
+# net covers, within the M1 spacing of 18 nm (free_sites.tcl)
+set blockers [block_wired_sites $north {M1 M2} 0.018 FILLERxp5_ASAP7_75t_R]
+lappend blockers {*}[block_wired_sites $south {M1 M2} 0.018 FILLERxp5_ASAP7_75t_R]
 set cells [add_spare_clusters n $north_points]
 lappend cells {*}[add_spare_clusters s $south_points]
+remove_site_blockers $blockers
 global_connect
 check_placement -verbose
 report_spare_clusters n $north_points $report_dir/spare_clusters_north.rpt
@@ -46,14 +54,19 @@ lassign [spare_area] count area
 set clusters [expr {[llength $north_points] + [llength $south_points]}]
 puts [format "spares: %d clusters, %d cells, %.2f um2" $clusters $count $area]
 
-# Route the tie nets. A first run stopped with 57 shorts and spacing faults
-# between the tie nets and the wires around 9 of the north strip's clusters,
-# unchanged from its 4th to its 64th iteration, and a second that routed
-# again the 1,147 nets crossing a spare cell left 2,660 across the strip
-# (R29). The route therefore stops after 16 iterations, and the nets that
-# the remaining violations name are routed again.
-set_thread_count 12
-route_spares spares $report_dir/spares_drc.rpt 16
+# Route the tie nets with every other wire held. Routed among the kept
+# wires, which the router may also move, they left 57 violations at the
+# north strip's clusters in four tries, and routing their neighbours again
+# made it worse (R29).
+set tie_nets {}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    lappend tie_nets [$net getName]
+  }
+}
+global_route -end_incremental
+set iterations [expr {[info exists ::env(SPARE_ROUTE_ITERATIONS)] ? $::env(SPARE_ROUTE_ITERATIONS) : 64}]
+route_held spares $report_dir/spares_drc.rpt $tie_nets $iterations
 
 # The finish step of revision C reads its last ECO round's database by name
 write_db $build_dir/9_eco2.odb

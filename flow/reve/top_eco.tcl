@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] .. slice_reports.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
 source [file join [file dirname [info script]] .. revd spares.tcl]
+source [file join [file dirname [info script]] .. revd held_route.tcl]
 set_thread_count $openroad_threads
 
 set start_dir $::env(ECO_START)
@@ -235,6 +236,8 @@ proc new_net {name} {
 #   aoi: an inverter copies load from ~load, and
 #        ~new_load = AOI21(uncorrectable, ~log_uncorrectable, load).
 # A cluster then serves two slices, one of each form.
+set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer -clock $top_min_clock_layer-$top_max_routing_layer
+set_global_routing_layer_adjustment $top_min_routing_layer-$top_max_routing_layer $routing_adjustment
 global_route -start_incremental
 set touched {}
 set record {}
@@ -305,11 +308,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $used] spare cells used, [dict size $touched] nets to route"
 
-# Route the changed nets in metal only, on the top's layers
-set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer -clock $top_min_clock_layer-$top_max_routing_layer
-set_thread_count 12
-route_spares eco $report_dir/eco_drc.rpt
-set_thread_count $openroad_threads
+# Route the changed nets in metal only, on the top's layers, with every
+# other wire held as it is (held_route.tcl)
+global_route -end_incremental
+route_held eco $report_dir/eco_drc.rpt [dict keys $touched]
 
 # Write the database, DEF, netlist and constraints before extraction, which
 # drops the router's patches
