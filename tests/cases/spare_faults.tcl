@@ -15,10 +15,15 @@ proc faulty {name source body} {
   puts "faults: wrote $out/$name.odb"
 }
 
-# Remove slice cluster c09, the one between the second and third bucket banks
+# Remove slice cluster c00, at the core's south-west corner, whose cells no
+# other cluster reaches within 18 um. (Without c09, between the second and
+# third bucket banks, its neighbours still reach every cell, and the check
+# passes, as it should.) A spare is do-not-touch, which must be undone
+# before odb destroys it., the one between the second and third bucket banks
 faulty cluster_removed build/revd/lag_slice/6_final.odb {
   foreach inst [$block getInsts] {
-    if {[string match spare_c09_* [$inst getName]]} {
+    if {[string match spare_c00_* [$inst getName]]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
@@ -26,7 +31,9 @@ faulty cluster_removed build/revd/lag_slice/6_final.odb {
 
 # Remove one gate of slice cluster c00
 faulty gate_removed build/revd/lag_slice/6_final.odb {
-  odb::dbInst_destroy [$block findInst spare_c00_aoi0]
+  set inst [$block findInst spare_c00_aoi0]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
 }
 
 # Take one input of slice cluster c05 off its tie
