@@ -271,9 +271,11 @@ case. Where that run does not exist yet, the row says so.
      - Serious
      - The clusters hold gates only. A change that needs a new register stays
        a base-layer change, as revision B was.
-     - The sign-off of ``lag_slice_revd`` and ``lag_top_revd`` (constrained
-       endpoints and the frozen clock tree) and the spare cell check
-       (``make check-spares``), run R29
+     - The sign-off of ``lag_slice_revd`` (constrained endpoints and the
+       frozen clock tree) and the spare cell check (``make check-spares``)
+       of both levels, runs R29 and R31. ``lag_top_revd``'s sign-off passed
+       constrained and frozen but failed on routing and DRC (R31), so it
+       does not cover this row yet
    * - RD-2
      - Revision C's top is 3,476.9 um2 against its goal of 3,500 um2. A
        first cluster of 1.40 um2 on a 25 um grid over both strips needs 28
@@ -283,8 +285,10 @@ case. Where that run does not exist yet, the row says so.
        south strip, which holds only port buffers, takes a 50 um pitch.
        Revision D's area goals are revision C's raised by that budget,
        3,535 um2 at the top and 3,454 um2 in the slice.
-     - The spare cell check's area share and the area goals of revision D's
-       sign-off, run R29
+     - The spare cell check's area share (R29 and R31: 0.63% in the slice,
+       0.72% at the top) and the area goals of ``lag_slice_revd``'s sign-off
+       (R29, R31); ``lag_top_revd``'s goals passed in a sign-off that failed
+       elsewhere (R31)
    * - RD-3
      - The first cluster used NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5 and
        XOR2xp5, which the flow keeps out of the design for their difficult
@@ -293,8 +297,9 @@ case. Where that run does not exist yet, the row says so.
        violations, and it may not resize a cell.
      - Serious
      - The clusters use NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x2.
-     - Revision E's routed top, with no router violation, and DRC in
-       ``lag_top_reve``'s sign-off, run R30
+     - Revision E's routed top, with no router violation (R31: 60 changed
+       nets routed with every other wire held). DRC in ``lag_top_reve``'s
+       sign-off has not run: not yet covered
 
 Revision D and E's review left three lesser points to the designers. They
 are settled as follows.
@@ -307,7 +312,8 @@ are settled as follows.
   no fanout limit, and the top's repair limit of 24 loads is not reached.
 - The equivalence check compares registers and outputs, and the spare
   gates' outputs are open, so the spares take no part in it. Revision D's
-  sign-off runs it with no setting for them (run R29).
+  sign-off runs it with no setting for them, and it passed at both levels
+  (runs R29 and R31).
 
 Two points were left to the interface specification. An empty bitmap is
 dropped with nothing reported at the ports. The window of the revision B

@@ -760,6 +760,26 @@ are of revision C's standard-cell area, 3,340.6 um2 in the slice and
 area. The figures come from R29, and ``make check-spares`` measures them on
 the final databases.
 
+At the top the spares go only on free sites that no M1 or M2 wire and no
+V1 or V2 via of a signal net covers (``flow/revd/free_sites.tcl``): each
+covered free site of the two strips takes a fixed one-site filler while
+the spares are legalized, and the fillers go again afterwards. In the north
+strip this blocks 162,243 of 311,951 free sites and leaves 149,708 (R31).
+The tie nets are then routed with every other routed net held
+(``flow/revd/held_route.tcl``): each becomes, for the route, a special net
+whose shapes are its wires' shapes, with its wire detached and given back
+afterwards, so that the router routes the tie nets alone and moves no other
+wire. The router does not hold new wires to the corner spacing of special
+shapes (R31: 5 M3 corner-spacing faults in sign-off), so a second route
+holds every net except the tie nets and the nets whose wires come within
+0.2 um of theirs, and routes again where those break a rule. The nets of
+the cells within 2 um of one flop whose scan enable pin the router finds
+no access to lose their wires and are routed again in it too. Whether this
+second route ends clean had not been seen when R31 was written. R29's four tries, which routed the tie nets among kept wires
+that the router could also move, left 57 violations at sites where revision
+C's M1 and M2 wires crossed the spares. The slice keeps its R29 stage, whose
+tie nets routed clean among kept wires.
+
 Revision D's goals are revision C's, with the area and power goals raised by
 the spares: 3,454 um2 and 3,535 um2 of cells, and power raised by the
 spares' leakage at TT as OpenSTA gives it: 24.5 nW a slice, and at the top
@@ -779,25 +799,46 @@ specification, section ECC log in revision E, gives the rule.
 The ECO (``flow/reve/top_eco.tcl``, target ``reve-top``) works on revision
 D's final top. In the netlist the load select of each slice's log is an
 inverter's output, ``load``, that the D-pin logic of the flag and of all
-eleven bucket bits shares. The inverter's input is its complement, which
-also feeds the hold term of the same multiplexers. The script finds the
-select by query as the one inverted net that those twelve registers' D-pin
-cones share, and it takes the QN pins of ``uncorrectable_reg`` and
-``log_uncorrectable_reg`` and the inverters that synthesis put on them. It
-then builds the complement of the new load from one gate and one inverter of
-the nearest cluster that has both free, in one of two forms, and puts it at
-every load of the old complement:
+eleven bucket bits shares. The script finds it by query as the one inverted
+net that those twelve registers' D-pin cones share. Its complement comes
+from one gate,
 
 .. code-block:: text
 
-   oai:  new_load   = OAI21(~uncorrectable, log_uncorrectable, ~load)
-         ~new_load  = INV(new_load)
-   aoi:  load_copy  = INV(~load)
-         ~new_load  = AOI21(uncorrectable, ~log_uncorrectable, load_copy)
+   ~load = AO21(~corrected, ~uncorrectable, NOR2(~log_valid, clear))
 
-A cluster holds one AOI21, one OAI21 and two inverters, so it serves two
-slices. Every changed net is routed again in metal only, and no cell is
-added, removed, resized or moved.
+where the registers give ``~corrected``, ``~uncorrectable`` and
+``~log_valid`` at their QN pins and ``clear`` comes from the command decode.
+With ``t = uncorrectable & ~log_uncorrectable`` the new complement is
+``~load & ~t``. The AO21's first term already implies ``~t``, so only the
+NOR2 term changes: its input ``~log_valid`` becomes ``~log_valid | t``. That
+input has about 500 ps of slack. The path from ``clear``, which has 112 to
+158 ps, keeps its gates and wires, and the load's inverter, the selects,
+the hold terms and the ``log_valid`` logic follow by themselves. One of four
+forms, all from the spare gates of one cluster, gives the new input, with
+``y = ~log_valid``:
+
+.. code-block:: text
+
+   oai:      OAI21(~uncorrectable, log_uncorrectable, ~y)
+   aoi_inv:  INV(AOI21(uncorrectable, ~log_uncorrectable, y))
+   nand:     NAND2(~y, NAND2(uncorrectable, ~log_uncorrectable))
+   nor_inv:  INV(NOR2(y, NOR2(~uncorrectable, log_uncorrectable)))
+
+``uncorrectable`` and ``log_uncorrectable`` are the inverters that
+synthesis put on the QN pins. ``~y`` has no such inverter, so the oai form
+takes a spare inverter for it, and a cluster serves two slices. Each slice
+takes the nearest cluster that still holds a form, nearest pairs first over
+all slices. Every changed net is routed again in metal only, as the tie
+nets are, and no cell is added, removed, resized or moved.
+
+Two earlier forms changed ``~load`` itself and failed setup at the log
+registers (R31): an inverter and a gate of one cluster in series on
+``~load``, 75.4 ps short with clusters up to 42.9 um away; and one gate on
+``~load`` with the hold select's input rebuilt from ``clear``'s complement,
+161.3 ps short, because the eight new loads slowed ``clear``'s shared buffer
+by 31.7 ps and the slices farthest from a free cluster took gates 40 um
+away.
 
 Clocks, resets and test
 -----------------------

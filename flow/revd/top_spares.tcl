@@ -66,7 +66,10 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 set iterations [expr {[info exists ::env(SPARE_ROUTE_ITERATIONS)] ? $::env(SPARE_ROUTE_ITERATIONS) : 64}]
-route_held spares $report_dir/spares_drc.rpt $tie_nets $iterations
+# The repair route routes again the nets around the flop whose scan enable
+# pin the router finds no access to (DRT-1231, R29 and R31)
+set no_access [list {u_staging.g_entry\[44\].entry_q\[25\]_reg}]
+route_held spares $report_dir/spares_drc.rpt $tie_nets $iterations 16 0.2 $no_access
 
 # The finish step of revision C reads its last ECO round's database by name
 write_db $build_dir/9_eco2.odb

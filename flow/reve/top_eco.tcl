@@ -2,10 +2,9 @@
 #
 # A metal-only change on revision D's final top. Each slice's log loads on
 # load = event & (clear | ~log_valid), and revision E adds the term
-# uncorrectable & ~log_uncorrectable. The script builds the new load from
-# spare cells and puts it in place of the old one at every load of its
-# complement, which feeds the log's select and hold terms. No cell is added,
-# removed, resized or moved.
+# uncorrectable & ~log_uncorrectable. The script builds ~log_valid | t from
+# spare cells and wires it in place of ~log_valid at the gate that forms
+# the load term. No cell is added, removed, resized or moved.
 
 source [file join [file dirname [info script]] .. openroad.tcl]
 source [file join [file dirname [info script]] .. slice_reports.tcl]
@@ -185,10 +184,23 @@ foreach inst [$block getInsts] {
 }
 set used {}
 
-# Pick the nearest cluster with a free gate of the form and a free inverter
-proc pick_cells {register gate} {
+# The free spare cells of a kind in a cluster
+proc free_cells {cluster kind} {
   global clusters used
-  lassign [centre $register] x y
+  set free {}
+  dict for {name inst} [dict get $clusters $cluster] {
+    if {[regexp "^${kind}\[0-9\]+\$" $name] && ![dict exists $used [$inst getName]]} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+# The nearest cluster to an instance with a free cell of a kind: the
+# cluster, the cell and the distance to the cluster's tie cell
+proc pick_cell {inst kind} {
+  global clusters
+  lassign [centre $inst] x y
   set ranked {}
   dict for {cluster cells} $clusters {
     lassign [centre [dict get $cells tie0]] cx cy
@@ -196,15 +208,12 @@ proc pick_cells {register gate} {
   }
   foreach entry [lsort -real -index 0 $ranked] {
     lassign $entry distance cluster
-    set cells [dict get $clusters $cluster]
-    if {[dict exists $used [[dict get $cells ${gate}0] getName]]} continue
-    foreach inverter {inv0 inv1} {
-      if {![dict exists $used [[dict get $cells $inverter] getName]]} {
-        return [list $cluster [dict get $cells ${gate}0] [dict get $cells $inverter] $distance]
-      }
+    set free [free_cells $cluster $kind]
+    if {[llength $free]} {
+      return [list $cluster [lindex $free 0] $distance]
     }
   }
-  return {}
+  fail "eco: no cluster has a free $kind cell"
 }
 
 # Take a spare off its tie and connect its pins
@@ -230,63 +239,197 @@ proc new_net {name} {
   return $net
 }
 
-# Build each slice's new load. Two forms use one gate and one inverter:
-#   oai: new_load = OAI21(~uncorrectable, log_uncorrectable, ~load), and an
-#        inverter gives its complement;
-#   aoi: an inverter copies load from ~load, and
-#        ~new_load = AOI21(uncorrectable, ~log_uncorrectable, load).
-# A cluster then serves two slices, one of each form.
+# Build each slice's new load. In the netlist
+#   ~load = AO21(~corrected, ~uncorrectable, NOR2(~log_valid, clear)),
+# where the registers give ~corrected, ~uncorrectable and ~log_valid at
+# their QN pins and clear comes late from the command decode. With
+# t = uncorrectable & ~log_uncorrectable, revision E's complement is
+# ~load & ~t. The first term of the AO21 already implies ~t, so only the
+# NOR2 term changes: its input ~log_valid becomes ~log_valid | t. That
+# input has about 500 ps of slack, and clear's path, the late one, keeps
+# its gates and wires. The load's inverter, the log registers' selects and
+# hold terms and the log_valid logic then follow by themselves. One of
+# four forms gives ~log_valid | t, with y = ~log_valid:
+#   oai:      OAI21(~uncorrectable, log_uncorrectable, ~y)
+#   aoi_inv:  INV(AOI21(uncorrectable, ~log_uncorrectable, y))
+#   nand:     NAND2(~y, NAND2(uncorrectable, ~log_uncorrectable))
+#   nor_inv:  INV(NOR2(y, NOR2(~uncorrectable, log_uncorrectable)))
+# ~y, uncorrectable and log_uncorrectable are existing inverters of the QN
+# pins where synthesis made them, else spare inverters. Each slice takes its
+# form from one cluster, the nearest to its NOR2 that still holds one, pair
+# by pair over all slices. Two earlier forms changed ~load itself, one spare
+# gate or two in series on the late path and the hold select's input, which
+# shares clear's buffer: they left the log registers 75 and 161 ps short of
+# setup.
 set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer -clock $top_min_clock_layer-$top_max_routing_layer
 set_global_routing_layer_adjustment $top_min_routing_layer-$top_max_routing_layer $routing_adjustment
 global_route -start_incremental
 set touched {}
 set record {}
-dict for {slice info} $slices {
-  dict with info {}
-  set choice {}
-  foreach form {oai aoi} {
-    set literal [expr {$form eq "oai" ? $log_uncorrectable_true : $uncorrectable_true}]
-    if {$literal eq ""} continue
-    set cells [pick_cells $register $form]
-    if {[llength $cells] && ([llength $choice] == 0 || [lindex $cells 3] < [lindex $choice 4])} {
-      set choice [list $form {*}$cells]
+
+# Connect a spare to its inputs and a new net at its output. Returns the net.
+proc spare_gate {inst pins name} {
+  global touched
+  use_spare $inst $pins
+  set net [new_net $name]
+  [$inst findITerm Y] connect $net
+  dict set touched $name $net
+  return $net
+}
+
+# The forms, each with the cells that it takes, with and without ~y
+set forms {
+  oai      {{oai 1} {oai 1 inv 1}}
+  aoi_inv  {{aoi 1 inv 1} {aoi 1 inv 1}}
+  nand     {{nand 2} {nand 2 inv 1}}
+  nor_inv  {{nor 2 inv 1} {nor 2 inv 1}}
+}
+
+# The cells of the first form that a cluster still holds, or ""
+proc cluster_form {cluster has_y_n} {
+  global forms
+  foreach {form entry} $forms {
+    set needs [lindex $entry [expr {$has_y_n ? 0 : 1}]]
+    set cells {}
+    foreach {kind count} $needs {
+      set free [free_cells $cluster $kind]
+      if {[llength $free] < $count} {
+        set cells ""
+        break
+      }
+      dict set cells $kind [lrange $free 0 [expr {$count - 1}]]
+    }
+    if {$cells ne ""} {
+      return [list $form $cells]
     }
   }
-  if {![llength $choice]} {
-    fail "eco: slice $slice: no cluster has a free gate and inverter for either form"
-  }
-  lassign $choice form cluster gate inverter distance
-  set old_loads [input_loads $load_n]
+  return ""
+}
 
-  if {$form eq "oai"} {
-    set new_load [new_net eco_log${slice}_load]
-    set new_load_n [new_net eco_log${slice}_load_n]
-    use_spare $gate [list A1 $uncorrectable_n A2 $log_uncorrectable_true B $load_n]
-    [$gate findITerm Y] connect $new_load
-    use_spare $inverter [list A $new_load]
-    [$inverter findITerm Y] connect $new_load_n
-    set inputs [list $uncorrectable_n $log_uncorrectable_true $load_n]
-  } else {
-    set load_copy [new_net eco_log${slice}_load_copy]
-    set new_load_n [new_net eco_log${slice}_load_n]
-    use_spare $inverter [list A $load_n]
-    [$inverter findITerm Y] connect $load_copy
-    use_spare $gate [list A1 $uncorrectable_true A2 $log_uncorrectable_n B $load_copy]
-    [$gate findITerm Y] connect $new_load_n
-    set inputs [list $uncorrectable_true $log_uncorrectable_n $load_n]
+# The NOR2 of each slice's load term: the driver of the AO21 input that is
+# not a register's QN. Its input y is the one that log_valid_reg drives.
+proc load_term {slice load_n} {
+  set ao21 [[net_driver $load_n] getInst]
+  if {![string match AO21* [master_of $ao21]]} {
+    fail "eco: slice $slice: ~load [$load_n getName] comes from [master_of $ao21], not an AO21"
+  }
+  set nor2 [[net_driver [pin_net $ao21 B]] getInst]
+  if {![string match NOR2* [master_of $nor2]]} {
+    fail "eco: slice $slice: the AO21's B input comes from [master_of $nor2], not a NOR2"
+  }
+  foreach pin {A B} {
+    set driver [net_driver [pin_net $nor2 $pin]]
+    if {$driver ne "" && [string match "*g_slice?${slice}?.log_valid_reg" [string map {\\ {}} [[$driver getInst] getName]]]} {
+      return [list $nor2 $pin]
+    }
+  }
+  fail "eco: slice $slice: no input of [$nor2 getName] comes from log_valid_reg"
+}
+
+# Each slice's NOR2 and home cluster, nearest pairs first
+set anchors {}
+dict for {slice info} $slices {
+  dict with info {}
+  lassign [load_term $slice $load_n] nor2 y_pin
+  set y [pin_net $nor2 $y_pin]
+  dict set slices $slice nor2 $nor2
+  dict set slices $slice y_pin $y_pin
+  dict set slices $slice y $y
+  dict set slices $slice y_n [inverted_copy $y]
+  dict set anchors $slice $nor2
+}
+set pairs {}
+dict for {slice nor2} $anchors {
+  lassign [centre $nor2] x y
+  dict for {cluster cells} $clusters {
+    lassign [centre [dict get $cells tie0]] cx cy
+    lappend pairs [list [expr {hypot($x - $cx, $y - $cy)}] $slice $cluster]
+  }
+}
+set homes {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance slice cluster
+  if {[dict exists $homes $slice]} continue
+  set choice [cluster_form $cluster [expr {[dict get $slices $slice y_n] ne ""}]]
+  if {$choice eq ""} continue
+  lassign $choice form cells
+  dict for {kind list} $cells {
+    foreach cell $list {
+      dict set used [$cell getName] 1
+    }
+  }
+  dict set homes $slice [list $cluster $form $distance $cells]
+}
+if {[dict size $homes] != [dict size $slices]} {
+  fail "eco: no cluster holds a form for [expr {[dict size $slices] - [dict size $homes]}] slices"
+}
+
+dict for {slice info} $slices {
+  dict with info {}
+  lassign [dict get $homes $slice] home form distance cells
+  set notes {}
+
+  # Literals: existing inverters of the QN pins, else spare inverters
+  if {$log_uncorrectable_true eq ""} {
+    set cell [lindex [pick_cell $register inv] 1]
+    set log_uncorrectable_true [spare_gate $cell [list A $log_uncorrectable_n] eco_log${slice}_log_uncorrectable]
+    lappend notes "[$cell getName] gives log_uncorrectable"
+  }
+  if {$uncorrectable_true eq ""} {
+    set cell [lindex [pick_cell $register inv] 1]
+    set uncorrectable_true [spare_gate $cell [list A $uncorrectable_n] eco_log${slice}_uncorrectable]
+    lappend notes "[$cell getName] gives uncorrectable"
+  }
+  set inverters [expr {[dict exists $cells inv] ? [dict get $cells inv] : {}}]
+  if {$y_n eq "" && $form in {oai nand}} {
+    set cell [lindex $inverters 0]
+    set inverters [lrange $inverters 1 end]
+    set y_n [spare_gate $cell [list A $y] eco_log${slice}_log_valid]
+    lappend notes "[$cell getName] gives log_valid"
   }
 
-  # Every old load of ~load takes ~new_load
-  foreach iterm $old_loads {
-    $iterm disconnect
-    $iterm connect $new_load_n
+  # ~log_valid | t
+  switch $form {
+    oai {
+      set gate [lindex [dict get $cells oai] 0]
+      set y_new [spare_gate $gate [list A1 $uncorrectable_n A2 $log_uncorrectable_true B $y_n] eco_log${slice}_log_valid_n]
+      set used_cells [list $gate]
+    }
+    aoi_inv {
+      set gate [lindex [dict get $cells aoi] 0]
+      set inverter [lindex $inverters 0]
+      set y_new_n [spare_gate $gate [list A1 $uncorrectable_true A2 $log_uncorrectable_n B $y] eco_log${slice}_log_valid_term]
+      set y_new [spare_gate $inverter [list A $y_new_n] eco_log${slice}_log_valid_n]
+      set used_cells [list $gate $inverter]
+    }
+    nand {
+      lassign [dict get $cells nand] gate term_gate
+      set term_n [spare_gate $term_gate [list A $uncorrectable_true B $log_uncorrectable_n] eco_log${slice}_term_n]
+      set y_new [spare_gate $gate [list A $y_n B $term_n] eco_log${slice}_log_valid_n]
+      set used_cells [list $term_gate $gate]
+    }
+    nor_inv {
+      lassign [dict get $cells nor] gate term_gate
+      set inverter [lindex $inverters 0]
+      set term [spare_gate $term_gate [list A $uncorrectable_n B $log_uncorrectable_true] eco_log${slice}_term]
+      set y_new_n [spare_gate $gate [list A $y B $term] eco_log${slice}_log_valid_term]
+      set y_new [spare_gate $inverter [list A $y_new_n] eco_log${slice}_log_valid_n]
+      set used_cells [list $term_gate $gate $inverter]
+    }
   }
-  foreach net [concat $inputs [list $new_load_n]] {
+  [$nor2 findITerm $y_pin] disconnect
+  [$nor2 findITerm $y_pin] connect $y_new
+
+  foreach net [list $y $uncorrectable_n $uncorrectable_true $log_uncorrectable_n $log_uncorrectable_true] {
     dict set touched [$net getName] $net
   }
-  lappend record [format "slice %d: %s form, cluster %s at %.1f um: %s and %s; %d loads moved from %s" \
-    $slice $form $cluster [ord::dbu_to_microns [expr {round($distance)}]] [$gate getName] [$inverter getName] \
-    [llength $old_loads] [$load_n getName]]
+  if {$y_n ne ""} {
+    dict set touched [$y_n getName] $y_n
+  }
+  lappend record [format "slice %d: %s form from cluster %s, %.1f um from %s: %s drive %s/%s in place of %s%s" \
+    $slice $form $home [ord::dbu_to_microns [expr {round($distance)}]] [$nor2 getName] \
+    [join [lmap cell $used_cells { $cell getName }] { and }] [$nor2 getName] $y_pin [$y getName] \
+    [expr {[llength $notes] ? "; [join $notes {, }]" : ""}]]
   puts "eco: [lindex $record end]"
 }
 
@@ -311,7 +454,10 @@ puts "eco: [dict size $used] spare cells used, [dict size $touched] nets to rout
 # Route the changed nets in metal only, on the top's layers, with every
 # other wire held as it is (held_route.tcl)
 global_route -end_incremental
-route_held eco $report_dir/eco_drc.rpt [dict keys $touched]
+# The repair route routes again the nets around the flop whose scan enable
+# pin the router finds no access to (DRT-1231, R29 and R31)
+set no_access [list {u_staging.g_entry\[44\].entry_q\[25\]_reg}]
+route_held eco $report_dir/eco_drc.rpt [dict keys $touched] 64 16 0.2 $no_access
 
 # Write the database, DEF, netlist and constraints before extraction, which
 # drops the router's patches

@@ -34,12 +34,20 @@ adds spare cell clusters to revision C's routed databases at both levels,
 and revision E is a metal-only change on revision D's top that makes the
 ECC log keep the first uncorrectable event (`doc/plan.rst`, section
 Revisions D and E; interface specification, section Revision E ECC log).
-Revision D's slice passes sign-off with its own checks (R29). Revision D's
-top has no clean route yet: its tie nets left 57 router violations at ten
-of the north strip's clusters in three tries, and 2,660 when the nets
-crossing the spares were routed again too (R29). Revision E's patches and its test pass the
-function checks, and the test fails on revision D's sources (R30); its ECO
-has not run on revision D's top yet.
+Revision D's slice passes sign-off with its own checks (R29, and again on
+a rebuilt revision C in R31). At the top the spares now stand only on free
+sites clear of M1 and M2 wires, and the tie nets are routed with every
+other wire held; they route with no router violation, and the spare check
+and its four faults pass (R31). Revision D's top sign-off then failed on 5
+M3 corner-spacing faults between tie nets and held wires (M3.S.6), with
+every other check passing; a repair route that routes the tie nets'
+neighbours as regular wires had not finished when these figures were
+written (R31). Revision E's test fails on revision D's sources and passes
+on revision E's (R30). Its ECO now changes only the log_valid input of each
+slice's load term, which has about 500 ps of slack, after two forms that
+changed the late load path failed setup by 75 and 161 ps; on a revision D
+top it routed clean and left the log registers at +96.0 ps (R31). Neither
+top of revision D or E is signed off yet, and release 1.2 has not been run.
 
 Three revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
@@ -91,8 +99,9 @@ own checks, reports and sign-off runs), R28 on `3a15e4c` (the top bench's
 runs) and `893d6e0` (the clean release run, whose sign-off figures of all
 six configurations equal those that `runs/signoff.csv` records), R29 on
 `660fdda` to `6f2c499` (revision D's slice on `660fdda`, the top's tries
-on the later commits), and R30 on `279504c` (revision E's function
-checks).
+on the later commits), R30 on `279504c` (revision E's function
+checks), and R31 on `12be043` and the commits after it (revision C rebuilt,
+revision D's slice sign-off, the top's held route and revision E's ECO forms).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
