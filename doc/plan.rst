@@ -774,8 +774,8 @@ shapes (R31: 5 M3 corner-spacing faults in sign-off), so a second route
 holds every net except the tie nets and the nets whose wires come within
 0.2 um of theirs, and routes again where those break a rule. The nets of
 the cells within 2 um of one flop whose scan enable pin the router finds
-no access to lose their wires and are routed again in it too. Whether this
-second route ends clean had not been seen when R31 was written. R29's four tries, which routed the tie nets among kept wires
+no access to lose their wires and are routed again in it too. It ended
+with 0 violations, and ``lag_top_revd`` then passed sign-off (R31). R29's four tries, which routed the tie nets among kept wires
 that the router could also move, left 57 violations at sites where revision
 C's M1 and M2 wires crossed the spares. The slice keeps its R29 stage, whose
 tie nets routed clean among kept wires.

@@ -106,9 +106,68 @@ now takes the wires off the nets of the cells within 2 um of that flop
 before the second route, as R29 did to go on, so that they are routed
 again with it.
 
-State when this record was written: that route was in its second
-iteration, with 1,057 violations after the first; its result, the finish,
-and revision D's top sign-off are not in this record.
+With that, the second route (3,561 neighbouring nets regular, 209 nets
+around the flop without wires) went from 1,057 violations after its first
+iteration to 47, 25 and 0, and the stage wrote ``9_eco2.odb``. Revision
+C's finish then gave setup +18.9 ps and hold +11.4 ps.
+
+``make signoff-top-revd SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on commit
+``67856c4`` (02:57 to 03:22 UTC for the sign-off itself):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 232 s
+   PASS  frozen ...
+   PASS  mutants      2 of 2 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS lag_top_revd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C (``runs/signoff.csv``)
+     - Revision D
+   * - Cells added, removed, resized, moved
+     -
+     - 288, 0, 0, 0
+   * - Nets rerouted
+     -
+     - 218 (the 24 tie nets, the nets around the flop without pin access,
+       and those the second route moved)
+   * - Cell area
+     - 3,476.9 um2 (goal 3,500)
+     - 3,502.13 um2 (goal 3,535)
+   * - Setup WNS at SS, hold WNS at FF
+     - +19.7 ps, +11.4 ps
+     - +18.9 ps, +11.4 ps
+   * - Clock latency, skew, clock slew
+     - 410.0 ps, 50.7 ps, 50.1 ps
+     - 410.0 ps, 50.7 ps, 50.3 ps
+   * - Power
+     - 288.605 mW
+     - 288.608 mW (goal 292.50023)
+   * - IR drop, DRC, router violations
+     -
+     - 0.83%, 0, 0
+   * - Mutants caught
+     -
+     - 90.0%, 85.0%
+
+``--record`` wrote these 14 figures to ``runs/signoff.csv``. On the same
+final database ``scripts/check_spares.tcl`` passed (24 complete clusters,
+0 spares outside the strips, the farthest north-strip cell place7907 at
+17.0 um, 25.19 um2 or 0.72%), and ``make check-spares-faults`` failed the
+check on all four faulty copies, as it should. The same make then ran the
+top's scan shift (in progress when this record was written), and after it
+reset-x and flat timing with the comparison to R28's flat figures, none of
+which had ended when this record was written.
+
+Revision E's ECO was started again on this revision D top at 02:57; when
+this record was written its held route had routed the changed nets with 0
+violations and its second route stood at 1,429 violations after its first
+iteration. Its result and revision E's sign-off are not in this record.
 
 Revision E: the form of the ECO
 -------------------------------

@@ -308,13 +308,14 @@ setup uncertainty. Area is the standard-cell area without fill.
      - revision C rebuilt (R28's sums); revision D's slice; revision D's
        top with spares on wire-free sites and tie nets routed with every
        other wire held; three forms of revision E's ECO
-     - slice: sign-off; top: sign-off of the held route, then a repair
-       route that had not finished; revision E: routed ECO without
-       sign-off
-     - slice +37.0; top +18.5; revision E +18.2 (forms before: -75.4,
+     - slice and top: sign-off, the top's first failing on 5 M3 corner
+       spacings, its second passing after the repair route; revision E:
+       routed ECO without sign-off
+     - slice +37.0; top +18.9; revision E +18.2 (forms before: -75.4,
        -53.5, -161.3)
      - 0
      - slice +9.3, top +11.4
      - 
-     - top: 5 M3 corner spacing (M3.S.6) between tie nets and held wires
+     - top: 5 M3 corner spacings (M3.S.6) in the first sign-off, 0 in
+       the second
      - 3,362 (slice), 3,502 (top)

@@ -97,3 +97,17 @@ lag_top_revc,setup_slack_ns,0.019654
 lag_top_revc,synth_cells,14069
 lag_top_revc,timed_endpoints,22787
 lag_top_revc,wire_length_um,498967
+lag_top_revd,bench_copy_rate,1
+lag_top_revd,bench_lookup_rate,1
+lag_top_revd,cell_area_um2,3502.13
+lag_top_revd,core_area_um2,102864
+lag_top_revd,die_area_um2,104326
+lag_top_revd,excepted_endpoints,0
+lag_top_revd,exceptions,1
+lag_top_revd,hold_slack_ns,0.011436
+lag_top_revd,period_ns,1
+lag_top_revd,power_mw,288.608
+lag_top_revd,setup_slack_ns,0.018945
+lag_top_revd,synth_cells,14069
+lag_top_revd,timed_endpoints,22787
+lag_top_revd,wire_length_um,499342

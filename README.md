@@ -13,6 +13,13 @@ holds nine fakeregfile macros, so the block has 72.
 |---|---|
 | ![Revision A's routed top](doc/images/lag_top_final.png) | ![Revision C's routed top](doc/images/lag_top_revc_final.png) |
 
+![Revision D's routed top with its spare clusters (drawn in R31)](doc/images/lag_top_revd_final.png)
+
+Revision D's top (above, `make images-revd`, drawn in R31 from that run's
+database, whose sign-off is stated below) draws the spare cells in yellow
+and the other cells in grey, with the slices' macros in outline: 16
+clusters in the north strip, 8 in the south strip, and 20 in each slice.
+
 Each slice is drawn with its nine macros. Hold buffers are magenta, port
 buffers yellow, repeaters cyan, clock buffers green and the slices' clock
 branch red; other cells are grey and the wires are hidden. Revision B's top
@@ -35,19 +42,21 @@ and revision E is a metal-only change on revision D's top that makes the
 ECC log keep the first uncorrectable event (`doc/plan.rst`, section
 Revisions D and E; interface specification, section Revision E ECC log).
 Revision D's slice passes sign-off with its own checks (R29, and again on
-a rebuilt revision C in R31). At the top the spares now stand only on free
-sites clear of M1 and M2 wires, and the tie nets are routed with every
-other wire held; they route with no router violation, and the spare check
-and its four faults pass (R31). Revision D's top sign-off then failed on 5
-M3 corner-spacing faults between tie nets and held wires (M3.S.6), with
-every other check passing; a repair route that routes the tie nets'
-neighbours as regular wires had not finished when these figures were
-written (R31). Revision E's test fails on revision D's sources and passes
-on revision E's (R30). Its ECO now changes only the log_valid input of each
-slice's load term, which has about 500 ps of slack, after two forms that
-changed the late load path failed setup by 75 and 161 ps; on a revision D
-top it routed clean and left the log registers at +96.0 ps (R31). Neither
-top of revision D or E is signed off yet, and release 1.2 has not been run.
+a rebuilt revision C in R31). Revision D's top passes sign-off (SIGNOFF
+PASS, 30 checks, `--record`, R31 on `67856c4`): its spares stand only on
+free sites clear of M1 and M2 wires, and its tie nets are routed with every
+other wire held, then once more with their neighbours as regular wires,
+which cleared 5 M3 corner-spacing faults that the first sign-off found.
+The top's spare check passes (17.0 um, 0.72%), and the check fails on all
+four faulty copies (R31). Its scan shift, reset-x and flat timing had not
+ended when this README was written. Revision E's test fails on revision D's
+sources and passes on revision E's (R30). Its ECO now changes only the
+log_valid input of each slice's load term, which has about 500 ps of slack,
+after two forms that changed the late load path failed setup by 75 and
+161 ps; on an earlier revision D top it routed clean and left the log
+registers at +96.0 ps (R31). It was running again on the signed-off
+revision D top when this README was written, so revision E is not signed
+off, and release 1.2 has not been run.
 
 Three revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
