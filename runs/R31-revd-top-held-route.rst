@@ -160,9 +160,11 @@ final database ``scripts/check_spares.tcl`` passed (24 complete clusters,
 0 spares outside the strips, the farthest north-strip cell place7907 at
 17.0 um, 25.19 um2 or 0.72%), and ``make check-spares-faults`` failed the
 check on all four faulty copies, as it should. The same make then ran the
-top's scan shift (in progress when this record was written), and after it
-reset-x and flat timing with the comparison to R28's flat figures, none of
-which had ended when this record was written.
+top's own checks: scan shift passed (``scan shift lag_top: PASS (35
+chains, 34276 flops, 1109 s)``), the spare check passed again, and reset-x
+passed (``reset-x: PASS (4 runs, 48 s)``). Flat timing in both modes at SS
+and FF, with the comparison to R28's flat figures, was still running when
+this record was written, and has no result here.
 
 Revision E's ECO was started again on this revision D top at 02:57; when
 this record was written its held route had routed the changed nets with 0

@@ -48,8 +48,8 @@ free sites clear of M1 and M2 wires, and its tie nets are routed with every
 other wire held, then once more with their neighbours as regular wires,
 which cleared 5 M3 corner-spacing faults that the first sign-off found.
 The top's spare check passes (17.0 um, 0.72%), and the check fails on all
-four faulty copies (R31). Its scan shift, reset-x and flat timing had not
-ended when this README was written. Revision E's test fails on revision D's
+four faulty copies (R31). Its scan shift (35 chains) and reset-x pass; its
+flat timing had not ended when this README was written (R31). Revision E's test fails on revision D's
 sources and passes on revision E's (R30). Its ECO now changes only the
 log_valid input of each slice's load term, which has about 500 ps of slack,
 after two forms that changed the late load path failed setup by 75 and
