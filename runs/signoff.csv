@@ -111,3 +111,17 @@ lag_top_revd,setup_slack_ns,0.018945
 lag_top_revd,synth_cells,14069
 lag_top_revd,timed_endpoints,22787
 lag_top_revd,wire_length_um,499342
+lag_top_reve,bench_copy_rate,1
+lag_top_reve,bench_lookup_rate,1
+lag_top_reve,cell_area_um2,3502.13
+lag_top_reve,core_area_um2,102864
+lag_top_reve,die_area_um2,104326
+lag_top_reve,excepted_endpoints,0
+lag_top_reve,exceptions,1
+lag_top_reve,hold_slack_ns,0.010911
+lag_top_reve,period_ns,1
+lag_top_reve,power_mw,288.609
+lag_top_reve,setup_slack_ns,0.018474
+lag_top_reve,synth_cells,14049
+lag_top_reve,timed_endpoints,22787
+lag_top_reve,wire_length_um,500024
