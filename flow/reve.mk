@@ -86,3 +86,16 @@ signoff-reve: reve-top
 	$(MAKE) --no-print-directory reset-x-reve || status=1; \
 	$(MAKE) --no-print-directory flat-timing-reve || status=1; \
 	exit $$status
+
+# Slack of the changed paths: through each pin that the ECO rewired, on
+# revision D's top (before) and revision E's (after)
+.PHONY: reve-paths
+reve-paths:
+	@status=0; \
+	for side in before:$(REVD_TOP_DIR) after:$(REVE_TOP_DIR); do \
+	  $(REVE_TOP_ENV) PATHS_DB=$${side#*:}/final.odb PATHS_SUMMARY=$(REVE_TOP_DIR)/reports/eco_summary.rpt \
+	    PATHS_OUT=$(REVE_TOP_DIR)/reports/eco_paths_$${side%%:*}.rpt \
+	    $(TOP_OPENROAD) scripts/reve_paths.tcl > $(REVE_TOP_DIR)/logs/paths_$${side%%:*}.log 2>&1 || status=1; \
+	  tail -n 9 $(REVE_TOP_DIR)/logs/paths_$${side%%:*}.log; \
+	done; \
+	exit $$status
