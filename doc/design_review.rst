@@ -294,9 +294,9 @@ case. Where that run does not exist yet, the row says so.
        violations, and it may not resize a cell.
      - Serious
      - The clusters use NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x2.
-     - Revision E's routed top, with no router violation (R31: 60 changed
-       nets routed with every other wire held). DRC in ``lag_top_reve``'s
-       sign-off has not run: not yet covered
+     - Revision E's routed top and ``lag_top_reve``'s sign-off (R32): the
+       changed nets routed with 0 router violations, and the sign-off's
+       routing and DRC checks passed with 0 violations
 
 Revision D and E's review left three lesser points to the designers. They
 are settled as follows.

@@ -319,3 +319,14 @@ setup uncertainty. Area is the standard-cell area without fill.
      - top: 5 M3 corner spacings (M3.S.6) in the first sign-off, 0 in
        the second
      - 3,362 (slice), 3,502 (top)
+   * - `R32 <R32-reve-signoff.rst>`_
+     - revision E's ECO on the signed-off revision D top; revision D's flat
+       timing
+     - revision E: SIGNOFF PASS with scan shift, reset-x and flat timing;
+       revision D: flat timing
+     - revision E +18.5 (flat +18.5); revision D flat +18.9
+     - 0
+     - revision E +10.9 (flat +8.5); revision D flat +8.5
+     - 
+     - revision E: 0 router violations, 0 DRC
+     - 3,502 (top)

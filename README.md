@@ -36,27 +36,35 @@ R26's MD5 sums, and its revision C netlists those of R27's build. Later
 commits add only the run records and this README. Release 1.0 (`8e77319`,
 R23) held revisions A and B.
 
-**Revisions D and E, towards release 1.2, are in progress.** Revision D
-adds spare cell clusters to revision C's routed databases at both levels,
-and revision E is a metal-only change on revision D's top that makes the
-ECC log keep the first uncorrectable event (`doc/plan.rst`, section
-Revisions D and E; interface specification, section Revision E ECC log).
-Revision D's slice passes sign-off with its own checks (R29, and again on
-a rebuilt revision C in R31). Revision D's top passes sign-off (SIGNOFF
-PASS, 30 checks, `--record`, R31 on `67856c4`): its spares stand only on
-free sites clear of M1 and M2 wires, and its tie nets are routed with every
-other wire held, then once more with their neighbours as regular wires,
-which cleared 5 M3 corner-spacing faults that the first sign-off found.
-The top's spare check passes (17.0 um, 0.72%), and the check fails on all
-four faulty copies (R31). Its scan shift (35 chains) and reset-x pass; its
-flat timing had not ended when this README was written (R31). Revision E's test fails on revision D's
-sources and passes on revision E's (R30). Its ECO now changes only the
-log_valid input of each slice's load term, which has about 500 ps of slack,
-after two forms that changed the late load path failed setup by 75 and
-161 ps; on an earlier revision D top it routed clean and left the log
-registers at +96.0 ps (R31). It was running again on the signed-off
-revision D top when this README was written, so revision E is not signed
-off, and release 1.2 has not been run.
+**Revisions D and E, towards release 1.2, are signed off on a session's
+build; release 1.2's clean run is under way.** Revision D adds spare cell
+clusters to revision C's routed databases at both levels, and revision E
+is a metal-only change on revision D's top that makes the ECC log keep the
+first uncorrectable event (`doc/plan.rst`, section Revisions D and E;
+interface specification, section Revision E ECC log). On one build, with
+`--record`:
+
+- Revision D's slice passes sign-off (SIGNOFF PASS, 29 checks) with scan
+  shift and the spare check (R29, and again on a rebuilt revision C in R31).
+- Revision D's top passes sign-off (SIGNOFF PASS, 30 checks, R31 on
+  `67856c4`): its spares stand only on free sites clear of M1 and M2 wires,
+  and its tie nets are routed with every other wire held, then once more
+  with their neighbours as regular wires, which cleared 5 M3 corner-spacing
+  faults that the first sign-off found. Its spare check (17.0 um, 0.72%),
+  scan shift, reset-x (R31) and flat timing (R32) pass, and the spare check
+  fails on all four faulty copies (R31).
+- Revision E's test fails on revision D's sources and passes on revision
+  E's (R30). Its ECO changes only the `~log_valid` input of each slice's
+  load term, from 16 spare cells of four clusters, and routes 60 nets with
+  no router violation. Revision E's top passes sign-off (SIGNOFF PASS, 30
+  checks, R32 on `70f3d4d`): 0 cells added, removed, resized or moved,
+  setup +18.5 ps, hold +10.9 ps, 0 DRC, mutants 90.0% and 85.0%. Its scan
+  shift, reset-x and flat timing pass (R32). The changed paths keep +228.3
+  ps of setup or more, against +520.9 ps or more before (R32).
+
+Release 1.2's clean run (`make -j3 release` from a clean clone of
+`9a4f9d0`) started in this session and had not ended when this README was
+written; release 1.2 is therefore not yet stated.
 
 Three revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
@@ -110,7 +118,9 @@ six configurations equal those that `runs/signoff.csv` records), R29 on
 `660fdda` to `6f2c499` (revision D's slice on `660fdda`, the top's tries
 on the later commits), R30 on `279504c` (revision E's function
 checks), and R31 on `12be043` and the commits after it (revision C rebuilt,
-revision D's slice sign-off, the top's held route and revision E's ECO forms).
+revision D's slice sign-off, the top's held route and revision E's ECO forms),
+and R32 on `70f3d4d` and `c78d22f` (revision E's sign-off and own checks,
+revision D's flat timing, the changed paths' slack).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -136,6 +146,21 @@ revision D's slice sign-off, the top's held route and revision E's ECO forms).
 | Slice power on the workload | none set | 36.12 mW at TT, 27.93 mW of it in the macros (estimate) | 36.14 mW (estimate) | 35.34 mW (estimate) | R10, R22, R24 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels (top DRC on 215 of 1,073 windows) | pass at both levels | pass at both levels (top DRC on 215 of 1,073 windows), no router violation | R17, R22, R24, R27 |
 | Scan chains | 4 a slice, 2 core and 1 AXI at the top | slice 4 chains of 954 flops; top 35 chains, 34,260 flops shift | slice chain 2 of 956; top 35 chains, 34,276 flops shift | slice 4 chains; top 35 chains, 34,276 flops shift | R18, R22, R26, R27 |
+
+| Target (revisions D and E) | Limit or goal | Revision D | Revision E | Run |
+|---|---|---|---|---|
+| Spare clusters | two INVx2, two BUFx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, XOR2x2 and a TIELOx1 each; every slice and north-strip cell within 18 um of one; at most 1% of the area | 20 a slice, farthest cell 17.3 um, 0.63%; 24 at the top (16 north, 8 south), farthest cell 17.0 um, 0.72% | 16 spare cells of clusters n02 to n05 used | R29, R31, R32 |
+| Cells added, removed, resized, moved | revision E: 0 each | slice 240, 0, 0, 0; top 288, 0, 0, 0 | 0, 0, 0, 0 | R29, R31, R32 |
+| Nets rerouted | none set | slice 194; top 218 | 260 (60 routed by the ECO) | R29, R31, R32 |
+| Cell area | 3,454 um2 slice, 3,535 um2 top | slice 3,361.56 um2; top 3,502.13 um2 | 3,502.13 um2 | R29, R31, R32 |
+| Power | revision C's goals and the spares' leakage | slice 35.3352 mW; top 288.608 mW | 288.609 mW | R29, R31, R32 |
+| Setup at SS, hold at FF | slice +20 and +5 ps; top and flat +10 and +5 ps | slice +37.0, +9.3 ps; top +18.9, +11.4 ps; flat +18.9, +8.5 ps | top +18.5, +10.9 ps; flat +18.5, +8.5 ps | R29, R31, R32 |
+| Clock latency, skew, slew at each level | within 5 ps of revision C's | slice 179.1, 30.0, 36.9 ps; top 410.0, 50.7, 50.3 ps | top 410.0, 51.1, 51.7 ps | R29, R31, R32 |
+| Flat insertion and skew at SS | within 5 ps of R28's 424.1 and 50.7 ps | 424.1 and 50.7 ps | 424.7 and 51.1 ps | R32 |
+| Changed paths (through the rewired inputs) | none set | setup +520.9 to +579.8 ps, hold +56.1 to +63.4 ps | setup +228.3 to +464.1 ps, hold +52.5 to +121.3 ps | R32 |
+| DRC and router violations | none | 0 and 0 at both levels | 0 and 0 | R29, R31, R32 |
+| Mutants caught | revision B's top: 90.0% and 85.0% | top 90.0% and 85.0% | 90.0% and 85.0% | R31, R32 |
+| Scan shift, reset-x | pass | slice 4 chains; top 35 chains, 34,276 flops; reset-x pass | 35 chains, 34,276 flops; reset-x pass | R31, R32 |
 
 The slices' and the top's power and drop rest on the typical-only macro views
 and the macro powers of the limits, so they are estimates.
@@ -187,6 +212,21 @@ Open and weak points:
 - `test=secded` and `test=activity` run through `make tests` and CI but not
   in the sign-off bench, whose design check refuses the bucket bank backdoor
   (R19).
+- Revision D and E's flat timing (`scripts/compare_flat.tcl`) holds flat
+  insertion delay and skew of both clocks to R28's flat figures, within
+  5 ps, but measures no clock slew; clock slew is held within 5 ps of
+  revision C's by the goals of each level's sign-off (R31, R32), not flat.
+- `flow/revd/held_route.tcl` repeats a few lines of `flow/revd/spares.tcl`
+  (the wire removal around a cell and the parsing of pin names), as
+  `duplicates` shows; merging them would change the slice's spare stage
+  and rebuild it, so it was not done.
+- Revision E's ECO and its two routes rest on the router's behaviour with
+  held wires (`doc/plan.rst`, section Revisions D and E): the first route
+  does not keep corner spacing to held wires, which the second route and
+  the sign-off's DRC cover, and the flop
+  `u_staging.g_entry[44].entry_q[25]_reg`, whose scan enable pin the
+  router finds no access to, has its neighbours' wires routed again each
+  time.
 - The 30 ps slice-view allowance in the top's ECO, which revision C's
   global route also applies, is a flow margin taken from one path of R14;
   at revision C's global route it stands for the estimate's short reading
