@@ -273,7 +273,7 @@ case. Where that run does not exist yet, the row says so.
        a base-layer change, as revision B was.
      - The sign-off of ``lag_slice_revd`` and ``lag_top_revd`` (constrained
        endpoints and the frozen clock tree) and the spare cell check
-       (``make check-spares``) of both levels, runs R29 and R31
+       (``make check-spares``) of both levels, runs R29, R31 and R33
    * - RD-2
      - Revision C's top is 3,476.9 um2 against its goal of 3,500 um2. A
        first cluster of 1.40 um2 on a 25 um grid over both strips needs 28
@@ -285,7 +285,7 @@ case. Where that run does not exist yet, the row says so.
        3,535 um2 at the top and 3,454 um2 in the slice.
      - The spare cell check's area share (R29 and R31: 0.63% in the slice,
        0.72% at the top) and the area goals of ``lag_slice_revd``'s sign-off
-       and ``lag_top_revd``'s sign-off (R29, R31)
+       and ``lag_top_revd``'s sign-off (R29, R31, R33)
    * - RD-3
      - The first cluster used NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5 and
        XOR2xp5, which the flow keeps out of the design for their difficult
@@ -294,7 +294,7 @@ case. Where that run does not exist yet, the row says so.
        violations, and it may not resize a cell.
      - Serious
      - The clusters use NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x2.
-     - Revision E's routed top and ``lag_top_reve``'s sign-off (R32): the
+     - Revision E's routed top and ``lag_top_reve``'s sign-off (R32, R33): the
        changed nets routed with 0 router violations, and the sign-off's
        routing and DRC checks passed with 0 violations
 

@@ -330,3 +330,13 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 
      - revision E: 0 router violations, 0 DRC
      - 3,502 (top)
+   * - `R33 <R33-release-1.2.rst>`_
+     - release 1.2: revisions C, D and E from one clean run of ``9a4f9d0``
+     - GDS, SIGNOFF PASS at the release bars (``lag_slice_revd``,
+       ``lag_top_revd``, ``lag_top_reve``), every own check, hand-off
+     - slice +37.0; revision D +18.9; revision E +18.5
+     - 0
+     - slice +9.3; revision D +11.4; revision E +10.9
+     - 
+     - 0 router violations, 0 DRC at each level
+     - 3,362 (slice), 3,502 (tops)

@@ -27,46 +27,44 @@ is revision A's with the revision B slices.
 
 ## Status
 
-**Release 1.1** (`893d6e0`, R28) is the release of record. One run of
-`make -j3 release` from a clean clone of that commit, with an empty build
-folder, built revisions A, B and C, passed `signoff run --release` on all
-six configurations and every own check of each revision, and wrote the
-hand-off of all three (R28). Its routed netlists of revisions A and B have
-R26's MD5 sums, and its revision C netlists those of R27's build. Later
-commits add only the run records and this README. Release 1.0 (`8e77319`,
-R23) held revisions A and B.
+**Release 1.2** (`9a4f9d0`, R33) is the release of record. One run of
+`make -j3 release` from a clean clone of that commit, with `build/` linked
+to an empty folder, built revisions C, D and E, passed `signoff run
+--release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve`, passed
+every own check of revisions D and E (scan shift, reset-x, flat timing in
+both modes at SS and FF, the spare check and its four faulty copies), and
+wrote the hand-off of revisions C, D and E (R33). Its revision C netlists
+and top DEF have R28's MD5 sums, and its revision D and E databases those
+of the databases signed off in R31 and R32. Revisions A and B stand from
+release 1.1: since `893d6e0` no file that their builds read has changed
+but the Makefile, whose rules for them are unchanged (R33, `git diff
+--stat`). CI with an empty HOME passed on `9a4f9d0` (R32).
+Later commits add the run records, this README, and `make reve-paths`
+(`c78d22f`), a measurement of revision E's changed paths that no release
+step reads. Release 1.1 (`893d6e0`, R28) held revisions A, B and C, and
+release 1.0 (`8e77319`, R23) revisions A and B.
 
-**Revisions D and E, towards release 1.2, are signed off on a session's
-build; release 1.2's clean run is under way.** Revision D adds spare cell
-clusters to revision C's routed databases at both levels, and revision E
-is a metal-only change on revision D's top that makes the ECC log keep the
-first uncorrectable event (`doc/plan.rst`, section Revisions D and E;
-interface specification, section Revision E ECC log). On one build, with
-`--record`:
+Revision D adds spare cell clusters to revision C's routed databases at
+both levels, and revision E is a metal-only change on revision D's top that
+makes the ECC log keep the first uncorrectable event (`doc/plan.rst`,
+section Revisions D and E; interface specification, section Revision E ECC
+log).
 
-- Revision D's slice passes sign-off (SIGNOFF PASS, 29 checks) with scan
-  shift and the spare check (R29, and again on a rebuilt revision C in R31).
-- Revision D's top passes sign-off (SIGNOFF PASS, 30 checks, R31 on
-  `67856c4`): its spares stand only on free sites clear of M1 and M2 wires,
-  and its tie nets are routed with every other wire held, then once more
-  with their neighbours as regular wires, which cleared 5 M3 corner-spacing
-  faults that the first sign-off found. Its spare check (17.0 um, 0.72%),
-  scan shift, reset-x (R31) and flat timing (R32) pass, and the spare check
-  fails on all four faulty copies (R31).
+- Revision D's slice holds 20 clusters, 0.63% of its cell area, with every
+  cell within 17.3 um of one (R29, R31, R33).
+- Revision D's top holds 24 clusters, 0.72%, every north-strip cell within
+  17.0 um of one. Its spares stand only on free sites clear of M1 and M2
+  wires, and its tie nets are routed with every other wire held, then once
+  more with their neighbours as regular wires, which cleared 5 M3
+  corner-spacing faults that a first sign-off found (R31).
 - Revision E's test fails on revision D's sources and passes on revision
   E's (R30). Its ECO changes only the `~log_valid` input of each slice's
   load term, from 16 spare cells of four clusters, and routes 60 nets with
-  no router violation. Revision E's top passes sign-off (SIGNOFF PASS, 30
-  checks, R32 on `70f3d4d`): 0 cells added, removed, resized or moved,
-  setup +18.5 ps, hold +10.9 ps, 0 DRC, mutants 90.0% and 85.0%. Its scan
-  shift, reset-x and flat timing pass (R32). The changed paths keep +228.3
-  ps of setup or more, against +520.9 ps or more before (R32).
+  no router violation: 0 cells added, removed, resized or moved, the
+  changed paths at +228.3 ps of setup or more (+520.9 ps or more before),
+  and the log registers at +96.4 ps (R32).
 
-Release 1.2's clean run (`make -j3 release` from a clean clone of
-`9a4f9d0`) started in this session and had not ended when this README was
-written; release 1.2 is therefore not yet stated.
-
-Three revisions are delivered. Revision A is the base design, with the
+Five revisions are delivered. Revision A is the base design, with the
 erratum that the interface specification describes. Revision B is revision
 A with one functional ECO on the routed slice that closes the erratum: each
 slice compares a COMMIT's bucket with the lookups that have read it as
@@ -78,9 +76,10 @@ B's pins and outlines: hold repaired by class of path to measured margins,
 LVT cells with setup slack to spare swapped to RVT, a slice clock tree with
 BUFx4 leaves, a faster clock branch to the slices, and at the top a fanout
 limit for repair and repeaters for the slice outputs that cross the other
-row (`doc/plan.rst`, section Revision C).
+row (`doc/plan.rst`, section Revision C). Revisions D and E are described
+above.
 
-| Level and revision | Sign-off at the release bars, release 1.1 | Run |
+| Level and revision | Sign-off at the release bars | Run |
 |---|---|---|
 | `lag_slice`, revision A | SIGNOFF PASS, 29 checks | R28 |
 | `lag_top`, revision A | SIGNOFF PASS, 30 checks | R28 |
@@ -88,6 +87,9 @@ row (`doc/plan.rst`, section Revision C).
 | `lag_top`, revision B | SIGNOFF PASS, 31 checks | R28 |
 | `lag_slice`, revision C | SIGNOFF PASS, 30 checks | R28 |
 | `lag_top`, revision C | SIGNOFF PASS, 31 checks | R28 |
+| `lag_slice`, revision D (`lag_slice_revd`) | SIGNOFF PASS, 29 checks, release 1.2 | R33 |
+| `lag_top`, revision D (`lag_top_revd`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
+| `lag_top`, revision E (`lag_top_reve`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -95,16 +97,16 @@ patches in `eco/`, which `make revb-sources` applies to a copy in
 `build/revb/src`. Revision C uses revision B's patched sources unchanged.
 
 Closed: the specification, the protocol models, the RTL of both levels and
-all three revisions, the testbench with its workload figures, coverage and
-mutant bars, the top bench's wait for LINK after a reset (R28), the whole
-flow and sign-off of all three revisions with their own checks (scan
-shift, reset-x, flat timing in both modes, and the ECO flop check of
-revision B) and hand-off views, and release 1.1 from one clean run (R28).
-Open: the south row's slice clock pins at 261.6 to 264.1 ps against the
-goal of 260 ps; the top's 2,556 hold buffers against the goal of 2,000;
-and the slice's 1,374 against 1,000. `signoff/pending` lists all three.
-Revisions D and E are open as stated above. The weak points are listed
-below the table.
+all five revisions, the testbench with its workload figures, coverage and
+mutant bars, revision E's ECC log test, the whole flow and sign-off of all
+five revisions with their own checks (scan shift, reset-x, flat timing in
+both modes, the ECO flop check of revision B and the spare check of
+revision D) and hand-off views, release 1.1 (R28) and release 1.2 (R33),
+each from one clean run. Open: revision C's three misses, which revisions
+D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
+against the goal of 260 ps; the top's 2,556 hold buffers against the goal
+of 2,000; and the slice's 1,374 against 1,000. `signoff/pending` lists all
+three. The weak points are listed below the tables.
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
@@ -119,8 +121,10 @@ six configurations equal those that `runs/signoff.csv` records), R29 on
 on the later commits), R30 on `279504c` (revision E's function
 checks), and R31 on `12be043` and the commits after it (revision C rebuilt,
 revision D's slice sign-off, the top's held route and revision E's ECO forms),
-and R32 on `70f3d4d` and `c78d22f` (revision E's sign-off and own checks,
-revision D's flat timing, the changed paths' slack).
+R32 on `70f3d4d` and `c78d22f` (revision E's sign-off and own checks,
+revision D's flat timing, the changed paths' slack), and R33 on `9a4f9d0`
+(release 1.2's clean run, whose sign-off figures of the three
+configurations equal those that `runs/signoff.csv` records).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -270,6 +274,7 @@ Debian package `rumur`.
 | `make check-spares check-spares-faults` | Judge revision D's spare clusters (complete, tied, outside the channels, within 18 um of every cell, at most 1% of the area), and show the check failing on four faulty copies |
 | `make reve-synth reve-top` | Revision E: its RTL synthesized alone for equivalence, and the metal-only ECO on revision D's final top, in `build/reve` |
 | `make signoff-revd signoff-reve` | Sign-off of revisions D and E with their own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, and the spare cell check |
+| `make reve-paths` | Worst setup (SS) and hold (FF) slack through each input that revision E's ECO rewired, on revision D's top and on revision E's, in `build/reve/lag_top/reports/eco_paths_*.rpt` |
 | `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `reve`, each with a manifest (`make handoff-revd` writes one) |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
