@@ -66,7 +66,8 @@ clock or longer, at any point in the traffic.
        registers
 
 No port accepts a transfer while the logic behind it is in reset.
-``ing_ready`` and ``egr_ready`` are low throughout a core reset, and the AXI
+``ing_ready`` and ``egr_ready`` are low from the fourth ``clk`` edge after
+``rst_n`` is first sampled low until the slices have left reset, and the AXI
 readies are low while the AXI slave is in reset.
 
 While the core domain is down, or the command link between the domains has not
@@ -220,9 +221,9 @@ Hand-off views
 --------------
 
 Every revision is delivered at both levels. ``make handoff`` builds the views
-from a clean checkout into ``build/handoff/reva/``, ``build/handoff/revb/``
-and ``build/handoff/revc/``, with a folder for each level and a
-``manifest.txt`` that lists every file with its MD5 sum and contents.
+from a clean checkout into ``build/handoff/reva/`` to ``build/handoff/reve/``,
+with a folder for each level and a ``manifest.txt`` that lists every file
+with its MD5 sum and contents. Revision E holds revision D's slice.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +359,66 @@ pattern generation. Your clock tree must allow for the block's new insertion
 delay from the ``clk`` and ``axi_clk`` pins, which the Liberty views of
 ``lag_top`` give. The floorplan, pin assignment, power grid and port budgets
 need no change.
+
+Revision D is revision C with spare cells. Each slice holds 20 clusters of
+spare gates and the top 24, placed in free sites and tied low, so that a later
+change of function can be made in the metal layers alone. Revision C's cells,
+their placement, the clock trees and the scan chains are unchanged, and the
+spares hold no flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision C
+     - Revision D
+   * - Views
+     - ``build/handoff/revc``
+     - ``build/handoff/revd``
+   * - Function, block ports, pins and outline
+     - as listed above
+     - the same
+   * - Base layers
+     - as built
+     - revision C's, with 240 spare cells in each slice and 288 at the top
+   * - Scan chains, clock tree
+     - as built
+     - the same
+
+To move from revision C to revision D you must take the GDS, netlists, LEF,
+Liberty and SPEF of both levels, and rerun your chip timing, LVS and DRC. Scan
+patterns, the floorplan, pin assignment, power grid and port budgets need no
+change.
+
+Revision E is a metal-only change on revision D's top. In each slice's status
+logic at the top, an uncorrectable ECC event now replaces a logged corrected
+one, so ECC_LOG n holds the first uncorrectable event when there is one
+(interface specification, section Revision E ECC log). Software sees this
+rule, and nothing else changes. The slices are revision D's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision D
+     - Revision E
+   * - Views
+     - ``build/handoff/revd``
+     - ``build/handoff/reve``, with revision D's slice
+   * - ECC_LOG n
+     - the first event since the last CLEAR_ECC or core reset
+     - the first uncorrectable event in preference to a corrected one
+   * - Base layers
+     - as built
+     - revision D's. 16 spare cells of the top are connected, and no cell is
+       added, removed, resized or moved
+   * - Scan chains, clock tree
+     - as built
+     - the same
+
+To move from revision D to revision E you must take the top's GDS, netlist,
+Liberty and SPEF, and rerun your chip timing, LVS and DRC. Only the metal
+layers of the top change. Scan patterns, the floorplan, pin assignment, power
+grid and port budgets need no change.

@@ -50,7 +50,9 @@ A port never accepts a transfer while the logic behind it is in reset.
 ``rst_n`` is first sampled low until the slice logic has left reset, and rise
 within six ``clk`` edges after ``rst_n`` is first sampled high. A descriptor
 offered while ready is high is accepted and processed, including one offered in
-the first cycle in which ready is high again.
+the first cycle in which ready is high again. The exception is a core reset:
+with ``rst_n`` first sampled low at edge e, lookups and copies accepted up to
+edge e+3 may be lost.
 
 Top-level ports
 ---------------
@@ -371,6 +373,8 @@ member entry of destination d gives ``cpy_port``.
 
 ``cpy_last`` is high on the descriptor's last copy. Copies leave in acceptance
 order. The first copy appears no earlier than six cycles after acceptance.
+The first copy of a descriptor that finds the expander idle is presented six
+cycles after acceptance (``cpy_valid`` is sampled high at the seventh edge).
 
 An empty bitmap produces no copy. The descriptor is dropped and nothing is
 reported at the ports, so a group list that is empty drops its traffic
@@ -483,8 +487,9 @@ Register map
 
 Addresses are byte addresses of 32-bit registers. ``s_axi_wstrb`` is ignored and
 every write writes the whole word. An access to an address that is not listed,
-and a write to a read-only register, completes with SLVERR and has no effect.
-Reserved bits read as 0.
+a read of CMD and a write to a read-only register complete with SLVERR and have
+no effect, and such a read returns 0. Reserved bits read as 0, and writes to
+them are ignored, CMD's bits other than ``[3:0]`` and ``[9:8]`` included.
 
 AXI registers
 ~~~~~~~~~~~~~
@@ -661,8 +666,12 @@ Access timing
 ~~~~~~~~~~~~~
 
 The slave decodes all 12 address bits, so an unaligned address completes with
-SLVERR. A write waits for both its address and its data, and while either waits
-alone, a read is held back. Every command takes effect in a single ``clk``
+SLVERR. A write waits for both its address and its data. The slave takes a
+write at the edge after one at which it samples ``s_axi_awvalid`` and
+``s_axi_wvalid`` both high, and a read at the edge after one at which it
+samples ``s_axi_arvalid`` high with both of them low. A read can therefore
+still be taken in the cycle in which half a write appears, and after that it
+waits until the write is complete. Every command takes effect in a single ``clk``
 cycle, so it is executed entirely or not at all. In the table, H is the
 ``axi_clk`` edge of the address handshake, and times are counted in ``clk``
 edges from H.
@@ -674,24 +683,32 @@ edges from H.
      - Timing
    * - AXI register read or write
      - Response valid in the ``axi_clk`` cycle after the handshake
-   * - WR_GROUP, WR_LIST, WR_MEMBER, START, CLEAR_ECC, CLEAR_IRQ
+   * - WR_GROUP, WR_LIST, WR_MEMBER, START
      - The slices register the broadcast at H+7. ``s_axi_bvalid`` is set at
        H+12
-   * - WR_BUCKET, PUSH, RESUME, CANCEL
+   * - CLEAR_ECC, CLEAR_IRQ, and a command refused at decode (an unknown
+       opcode, WR_MEMBER with a count above 10, WR_BUCKET or PUSH out of
+       range, WR_BUCKET with state 1 or 2)
+     - ``s_axi_bvalid`` is set at H+10
+   * - WR_BUCKET, PUSH, RESUME, CANCEL, and a read of STALLED
      - The staging file is scanned at two cycles an entry, so the broadcast
-       reaches the slices between H+8 and H+135, and ``s_axi_bvalid`` is set
-       between H+16 and H+146
+       reaches the slices between H+8 and H+135, and ``s_axi_bvalid`` or
+       ``s_axi_rvalid`` is set between H+14 and H+146. The response comes at
+       H+14 when the staging file is empty or the entry is the first one
+       read, at H+142 to H+144 after a scan of all 64 entries, and for
+       STALLED at H+136 to H+138 with entry 61 stalled
    * - Core register read
-     - ``s_axi_rvalid`` is set at H+10
+     - ``s_axi_rvalid`` is set at H+10, except for STALLED
    * - Any core-bound access while the sequencer holds the broadcast
      - Up to 11 cycles later than above
 
 PUSH takes the lowest free staging entry. A status event in the cycle of a
 CLEAR_IRQ or CLEAR_ECC is recorded after the clear.
 
-With ``rst_n`` first sampled low at ``clk`` edge e, the top logic and the
-slices are in reset from e+2, and they leave it two edges after ``rst_n`` is
-first sampled high. With ``axi_rst_n`` first sampled low at ``axi_clk`` edge
+With ``rst_n`` first sampled low at ``clk`` edge e, the top logic is in reset
+from e+2 and the slices from e+4, and lookups and copies accepted up to edge
+e+3 may be lost. The top logic leaves reset two edges after ``rst_n`` is first
+sampled high, and the slices four edges after it. With ``axi_rst_n`` first sampled low at ``axi_clk`` edge
 a, the AXI logic is in reset from edge a+2. After release, its readies can rise
 after edge a+2. LINK reads 0 within 8 ``clk`` edges of either reset, and 1
 again within 18 ``clk`` edges after the later reset is released.
@@ -743,15 +760,22 @@ nor free.
    broadcasts COMMIT with the new destination. Each slice that replies idle to
    the COMMIT has committed, and its bit is set in the entry's commit mask.
    When all eight have committed, the entry is freed. Otherwise it broadcasts
-   CLEAR and the entry's round count is incremented. An entry whose round count
-   reaches MAX_ROUNDS stalls and sets IRQ_STATUS.STALL.
-4. At the end of each round, if no entry is left but stalled ones and at
-   least one entry was freed since the last START, IRQ_STATUS.DONE is set.
-   This is within 140 ``clk`` cycles after the last entry is freed, plus 11
-   cycles for each command executed meanwhile. The
-   sequencer keeps running and takes new entries in its next round. A stop
-   before the end of that round loses the DONE event, because the next START
-   clears the record of freed entries.
+   CLEAR and the entry's round count is incremented. An entry stalls at a
+   failed round that brings its round count to MAX_ROUNDS or above, and
+   IRQ_STATUS.STALL is set.
+4. At the end of the first round that leaves no entry but stalled ones after
+   an entry has been freed since the last START or the last DONE,
+   IRQ_STATUS.DONE is set, and the record of freed entries is cleared. DONE
+   is thus set once, and after a CLEAR_IRQ of it, it stays clear in later
+   rounds until another entry is freed. DONE comes at the end of the round,
+   at most 140 ``clk`` cycles after the last entry is freed, plus the reply
+   waits of the armed entries that the round queries after that entry (5
+   cycles for an entry whose QUERY fails, and 9 for one whose COMMIT fails,
+   since it waits for a second reply), plus the time of each command executed meanwhile.
+   A command that scans the staging file holds the sequencer for its whole
+   scan. The sequencer keeps running and takes new entries in its next
+   round. A stop before the end of that round loses the DONE event, because
+   the next START clears the record of freed entries.
 
 The rounds follow these rules, which the message and pipeline models of the
 migration protocol check (see the protocol models document):
@@ -781,7 +805,8 @@ Interrupts
 ----------
 
 ``irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. It
-follows IRQ_STATUS a few ``axi_clk`` cycles late. IRQ_STATUS is cleared by a
+follows a change of IRQ_STATUS at the third ``axi_clk`` edge after it, and a
+write of IRQ_ENABLE at the ``axi_clk`` edge after the write's handshake. IRQ_STATUS is cleared by a
 core reset, so ``irq`` then falls.
 
 ECC counters and logs
@@ -792,6 +817,13 @@ counts them, and ECC_LOG n holds the bucket of the first one since the last
 CLEAR_ECC or core reset. In revision E an uncorrectable event replaces a
 logged corrected one (see `Revision E ECC log`_). Each event also sets
 IRQ_STATUS.ECC_CORRECTED or ECC_UNCORRECTABLE.
+
+A lookup accepted at ``clk`` edge a is counted and logged, and sets its
+IRQ_STATUS bit, at edge a+10. CLEAR_ECC and CLEAR_IRQ take effect at H+4, so
+the events of lookups accepted from H-6 on are recorded after the clear. The
+events of lookups in flight at a core reset may or may not be counted and
+logged after it, because the status logic leaves a short reset before the
+slices flush their pipelines.
 
 Migration and packet order
 --------------------------

@@ -278,7 +278,7 @@ Debian package `rumur`.
 | `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `reve`, each with a manifest (`make handoff-revd` writes one) |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
-| `make -j3 release` | Release 1.2: builds revisions C, D and E, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve` with every own check of D and E, the spare check's faults, and the hand-off of C, D and E, and prints revision C's MD5 sums. Not run yet |
+| `make -j3 release` | Release 1.2: builds revisions C, D and E, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve` with every own check of D and E, the spare check's faults, and the hand-off of C, D and E, and prints revision C's MD5 sums. Run in R33 from a clean clone of `9a4f9d0` in 3 h 55 min |
 | `make -j3 release-1.1` | Release 1.1: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then their hand-off |
 
 `make -j3 release` (now `release-1.1`) from a clean clone of `893d6e0`
