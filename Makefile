@@ -24,6 +24,7 @@ include flow/revb.mk
 include flow/revc.mk
 include flow/revd.mk
 include flow/reve.mk
+include flow/revf.mk
 include flow/reports.mk
 include flow/images.mk
 include flow/tests.mk
@@ -35,6 +36,19 @@ check-floorplan: build/lag_slice/4_place.odb
 # Hold the placed top to its channel, arrangement and pin-side targets
 check-top-floorplan: build/lag_top/6_place.odb
 	openroad -exit -no_splash scripts/check_top_floorplan.tcl
+
+# Revision C's placed slice and top, on which revisions D and E stand and
+# whose slice revision F keeps
+.PHONY: check-floorplan-revc check-floorplan-revc-slice check-floorplan-revc-top
+
+check-floorplan-revc: check-floorplan-revc-slice check-floorplan-revc-top
+
+check-floorplan-revc-slice:
+	CHECK_DB=$(REVC_SLICE_DIR)/4_place.odb CHECK_START_DB=$(REVC_SLICE_DIR)/3_pdn.odb \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-revc-top:
+	CHECK_DB=$(REVC_TOP_DIR)/6_place.odb openroad -exit -no_splash scripts/check_top_floorplan.tcl
 
 # Sign-off of every level of revisions A and B and the project's own checks.
 # Every step runs, and the target fails if any of them failed. Revision C
@@ -71,9 +85,9 @@ signoff-top: top-final top-views check-top-floorplan
 # Revision E's slice is revision D's.
 HANDOFF_DIR := build/handoff
 
-.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve
+.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve handoff-revf
 
-handoff: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve
+handoff: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve handoff-revf
 
 handoff-reva: slice-final slice-views top-final top-views
 	bash scripts/handoff.sh A $(SLICE_DIR) $(TOP_DIR) $(HANDOFF_DIR)/reva
@@ -89,6 +103,9 @@ handoff-revd: revd-top
 
 handoff-reve: reve-top
 	bash scripts/handoff.sh E $(REVD_SLICE_DIR) $(REVE_TOP_DIR) $(HANDOFF_DIR)/reve
+
+handoff-revf: revf-top
+	bash scripts/handoff.sh F $(REVD_SLICE_DIR) $(REVF_TOP_DIR) $(HANDOFF_DIR)/revf
 
 # Release 1.2: one run that builds revisions C, D and E, signs off revision
 # D's two configurations and revision E's at the release bars with every own

@@ -246,8 +246,13 @@ with its MD5 sum and contents. Revision E holds revision D's slice.
      - Extracted parasitics, one file for every corner, since the kit has one
        set of extraction rules
    * - SDC
-     - The functional mode's constraints as the final stage wrote them. The
-       shift mode's are in ``constraints/``
+     - The constraints of the functional and the shift mode, each as sign-off
+       times it, written against the routed netlist (``lag_top_func.sdc``,
+       ``lag_top_shift.sdc`` and the slice's pair). Revisions A to E hold one
+       file, the flow's own constraints, which leave ``scan_en`` switching
+       and, in the slice, carry a multicycle path from ``scan_en`` that no
+       signed-off mode has. For those revisions use ``constraints/`` of the
+       same commit instead
 
 The slice views are used inside ``lag_top`` only, and you need them only for a
 flat analysis. The SDC names the port budgets above, so you can check that

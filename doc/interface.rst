@@ -709,8 +709,10 @@ With ``rst_n`` first sampled low at ``clk`` edge e, the top logic is in reset
 from e+2 and the slices from e+4, and lookups and copies accepted up to edge
 e+3 may be lost. The top logic leaves reset two edges after ``rst_n`` is first
 sampled high, and the slices four edges after it. With ``axi_rst_n`` first sampled low at ``axi_clk`` edge
-a, the AXI logic is in reset from edge a+2. After release, its readies can rise
-after edge a+2. LINK reads 0 within 8 ``clk`` edges of either reset, and 1
+a, the AXI slave is in reset from edge a, so its readies, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low from that edge on, and the rest of the AXI logic is in
+reset from edge a+2. With ``axi_rst_n`` first sampled high at edge r, the
+readies can rise after edge r+2. LINK reads 0 within 8 ``clk`` edges of either reset, and 1
 again within 18 ``clk`` edges after the later reset is released.
 
 Requests that meet
@@ -914,6 +916,30 @@ To find each corrupted bucket in turn, read ECC_LOG n after
 IRQ_STATUS.ECC_UNCORRECTABLE is set, rewrite the logged bucket with WR_BUCKET
 and then issue CLEAR_ECC. Note that an event between your read and the clear
 is cleared with the rest and is not logged.
+
+Revision F resets
+-----------------
+
+Revisions A to E break two of the reset rules above. Revision F keeps every
+rule.
+
+* A core reset of one ``clk`` cycle that comes while the command link is
+  coming up after an earlier reset can leave LINK at 0 for good. Every
+  core-bound access then completes with SLVERR until a core reset of several
+  cycles. Two one-cycle core resets 10 edges apart, the first sampled low at
+  an ``axi_clk`` edge, show it, as does a one-cycle core reset 10 or 12 edges
+  after a one-cycle AXI reset. A core reset of two cycles or more never does.
+* An AXI reset of one ``axi_clk`` cycle during a core-bound access can be
+  followed by that access's ``s_axi_bvalid`` or ``s_axi_rvalid`` after
+  ``axi_rst_n`` is sampled high again, or, with the ready low, by a valid
+  withdrawn without its handshake. A reset first sampled low at H+10 or
+  H+12 of a WR_GROUP, or at H+8 or H+10 of a read of SEQ_STATUS, shows it.
+
+In revision F the core end of the link comes up only once the AXI end has
+seen it down since it last went down, and the AXI slave is in reset from the
+edge that first samples ``axi_rst_n`` low (see `Access timing`_). The LINK
+bounds and the rules of `Requests that meet`_ are those of the earlier
+revisions.
 
 Recovery after a core reset
 ---------------------------

@@ -33,10 +33,10 @@ endef
 # Revision C's databases come first, from its own make. The files below then
 # take them as given.
 revd-slice: revc-slice
-	@$(MAKE) --no-print-directory revd-slice-build
+	@$(MAKE) --no-print-directory revd-slice-build check-floorplan-revc-slice
 
 revd-top: revd-slice revc-top
-	@$(MAKE) --no-print-directory revd-top-build
+	@$(MAKE) --no-print-directory revd-top-build check-floorplan-revc-top
 
 revd-slice-build: $(REVD_SLICE_DIR)/6_final.gds $(REVD_SLICE_VIEWS)
 
@@ -149,6 +149,7 @@ signoff-slice-revd: revd-slice
 	@status=0; \
 	signoff run signoff/lag_slice_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_slice $(REVD_SLICE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-revc-slice || status=1; \
 	SPARE_DB=$(REVD_SLICE_DIR)/6_final.odb SPARE_LEVEL=slice $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	exit $$status
 
@@ -156,6 +157,7 @@ signoff-top-revd: revd-top
 	@status=0; \
 	signoff run signoff/lag_top_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_top $(REVD_TOP_NETLIST) $(REVD_SLICE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-revc-top || status=1; \
 	SPARE_DB=$(REVD_TOP_DIR)/final.odb SPARE_LEVEL=top $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	$(MAKE) --no-print-directory reset-x-revd || status=1; \
 	$(MAKE) --no-print-directory flat-timing-revd || status=1; \

@@ -83,6 +83,7 @@ signoff-reve: reve-top
 	@status=0; \
 	signoff run signoff/lag_top_reve.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_top $(REVE_TOP_NETLIST) $(REVD_SLICE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-revc-top || status=1; \
 	$(MAKE) --no-print-directory reset-x-reve || status=1; \
 	$(MAKE) --no-print-directory flat-timing-reve || status=1; \
 	exit $$status

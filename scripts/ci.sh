@@ -40,13 +40,17 @@ bench_checks() {
 revc_checks() {
   step revc_function signoff run signoff/lag_slice_revc.toml -j 2 --only lock,design --out "$out/revc_function"
   step revc_slice_place make revc-slice-place
+  step revc_slice_floorplan_check make check-floorplan-revc-slice
   step revc_slice_early signoff run signoff/lag_slice_revc.toml --early build/revc/lag_slice/4_place.odb --out "$out/revc_slice_early"
 }
 
-# Revision E's bench on its patched sources, on the early slice abstract
+# Revision E's and F's benches on their patched sources, on the early slice
+# abstract
 reve_checks() {
   step reve_sources make reve-sources
   step reve_top_function signoff run signoff/lag_top_reve.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/reve_top_function"
+  step revf_sources make revf-sources
+  step revf_top_function signoff run signoff/lag_top_revf.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/revf_top_function"
 }
 
 # Function checks of revision B, on the patched sources, with revision C's

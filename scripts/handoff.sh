@@ -39,7 +39,14 @@ for level in lag_slice lag_top; do
   copy $level "$dir/$stem.gds" $level.gds "layout, standard cells as instances, register files as empty cells"
   copy $level "$dir/$stem.v" $level.v "routed netlist without fill"
   copy $level "$dir/$stem.spef" $level.spef "parasitics extracted from the routed layout"
-  copy $level "$dir/$stem.sdc" $level.sdc "flow constraints, func mode"
+  # Revision F ships the modes that sign-off times. Earlier revisions ship
+  # the flow's constraints, which leave scan_en switching.
+  if [ "$revision" = F ]; then
+    copy $level "$dir/views/${level}_func.sdc" ${level}_func.sdc "constraints of the functional mode, as signed off"
+    copy $level "$dir/views/${level}_shift.sdc" ${level}_shift.sdc "constraints of the scan shift mode, as signed off"
+  else
+    copy $level "$dir/$stem.sdc" $level.sdc "flow constraints, func mode"
+  fi
   copy $level "$dir/views/$level.lef" $level.lef "abstract: outline, pins and blockages"
   for corner in SS TT FF; do
     copy $level "$dir/views/${level}_$corner.lib" ${level}_$corner.lib "timing view at the $corner corner"
