@@ -116,7 +116,7 @@ handoff-revf: revf-top
 RELEASE_JOBS ?= 4
 RELEASE_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_JOBS)
 
-.PHONY: release-reva release-revb release-revc release-revd release-revd-slice release-revd-top release-reve release-1.1
+.PHONY: release-reva release-revb release-revc release-revd release-revd-slice release-revd-top release-reve release-revf release-1.1
 
 release-reva: slice-final slice-views check-floorplan top-final top-views check-top-floorplan
 	$(RELEASE_MAKE) signoff-reva
@@ -138,6 +138,14 @@ release-revd-top: revd-top release-revd-slice
 
 release-reve: reve-top release-revd-slice
 	$(RELEASE_MAKE) signoff-reve
+
+# Revision F: revision D's slice and the new top at the release bars, with
+# every own check of both, then revision F's hand-off
+release-revf: revf-top revc-top release-revd-slice
+	@status=0; \
+	$(RELEASE_MAKE) signoff-top-revf || status=1; \
+	$(MAKE) --no-print-directory handoff-revf || status=1; \
+	exit $$status
 
 release:
 	@status=0; start=$$(date +%s); \

@@ -102,13 +102,13 @@ flat-timing-revf:
 
 # Both levels: revision D's slice, which revision F keeps, and the new top.
 # Every step runs, and the target fails if any of them failed.
-signoff-revf: revf-top
+signoff-revf: revf-top revc-top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice-revd || status=1; \
 	$(MAKE) --no-print-directory signoff-top-revf || status=1; \
 	exit $$status
 
-signoff-top-revf: revf-top
+signoff-top-revf: revf-top revc-top
 	@status=0; \
 	signoff run signoff/lag_top_revf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	tclsh scripts/scan_shift.tcl lag_top $(REVF_TOP_NETLIST) $(REVD_SLICE_NETLIST) || status=1; \

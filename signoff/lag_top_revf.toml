@@ -15,11 +15,12 @@ synth = "build/revf/lag_top_base/1_synth.v"
 odb = "build/revf/lag_top/final.odb"
 gds = "build/revf/lag_top/final.gds"
 
-# The chip places revision F where revision E stood
+# The chip places revision F where revisions C to E stood. Revision E keeps
+# revision D's pins and outline, and revision D revision C's.
 [frozen]
-start = "build/reve/lag_top/final.odb"
+start = "build/revc/lag_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision F is a new layout of the top behind revision E's pins"
+reason = "revision F is a new layout of the top behind the pins of revisions C to E"
 
 # No fewer mutants caught than revision B's top
 [[goal]]

@@ -1,3 +1,53 @@
+--- a/rtl/lag_axi_slave.v
++++ b/rtl/lag_axi_slave.v
+@@ -5,6 +5,7 @@
+ module lag_axi_slave (
+   input         clk,
+   input         rst,
++  input         rst_first,
+ 
+   input  [11:0] s_axi_awaddr,
+   input         s_axi_awvalid,
+@@ -113,20 +114,17 @@
+   wire read_taken = (state == ST_READ);
+   assign link_issue = (write_taken & write_cmd & ~link_down) | (read_taken & read_core & ~link_down);
+ 
++  // The handshake flops leave no response of an access cut by a reset, so
++  // they are reset from the edge that first samples the reset. The data
++  // flops and the AXI registers take the synchronized reset.
+   always @(posedge clk) begin
+-    if (rst) begin
++    if (rst_first) begin
+       state <= ST_IDLE;
+       awready <= 1'b0;
+       wready <= 1'b0;
+       arready <= 1'b0;
+       bvalid <= 1'b0;
+-      bresp <= RESP_OKAY;
+       rvalid <= 1'b0;
+-      rresp <= RESP_OKAY;
+-      rdata <= 32'd0;
+-      op <= 5'd0;
+-      inject <= 2'd0;
+-      read_addr <= 11'd0;
+     end else begin
+       case (state)
+         ST_IDLE: begin
+@@ -206,6 +204,14 @@
+         end
+       endcase
+     end
++    if (rst) begin
++      bresp <= RESP_OKAY;
++      rresp <= RESP_OKAY;
++      rdata <= 32'd0;
++      op <= 5'd0;
++      inject <= 2'd0;
++      read_addr <= 11'd0;
++    end
+   end
+ 
+   // Write the AXI registers
 --- a/rtl/lag_link_axi.v
 +++ b/rtl/lag_link_axi.v
 @@ -6,20 +6,24 @@
@@ -224,8 +274,8 @@
      .rst   (core_rst_axi)
    );
  
-+  // The AXI slave is in reset from the first low sample of axi_rst_n, so
-+  // that no response of an access cut by the reset outlives it
++  // The AXI slave's handshake is in reset from the first low sample of
++  // axi_rst_n, so that no response of an access cut by the reset outlives it
 +  wire axi_slave_rst;
 +
    lag_reset_sync u_axi_rst_sync (
@@ -258,16 +308,15 @@
    wire link_refused;
    wire [31:0] link_result;
    wire [4:0] cmd_op;
-@@ -108,7 +120,7 @@
- 
+@@ -109,6 +121,7 @@
    lag_axi_slave u_axi_slave (
      .clk              (axi_clk),
--    .rst              (axi_rst),
-+    .rst              (axi_slave_rst),
+     .rst              (axi_rst),
++    .rst_first        (axi_slave_rst),
      .s_axi_awaddr     (s_axi_awaddr),
      .s_axi_awvalid    (s_axi_awvalid),
      .s_axi_awready    (s_axi_awready),
-@@ -141,16 +153,18 @@
+@@ -141,16 +154,18 @@
  
    // Command link
    lag_link_axi u_link_axi (
@@ -296,7 +345,7 @@
    );
  
    wire cmd_start;
-@@ -161,10 +175,14 @@
+@@ -161,10 +176,14 @@
      .clk            (clk),
      .rst            (core_rst),
      .axi_rst        (axi_rst_core),
