@@ -83,4 +83,4 @@ passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: failed steps: $(grep -l fail "$out"/*.result | xargs -r -n1 basename | sed 's/.result//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

@@ -121,9 +121,13 @@ proc beside_port {name} {
   return [list [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Levels of buffers to trace through. The repair buffers of scan_en's tree
+# can stand more than eight deep.
+set buffer_depth 32
+
 # Return the port that a net reaches through buffers
 proc driven_port {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < $::buffer_depth} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
       return [[lindex $ports 0] getName]
@@ -139,7 +143,7 @@ proc driven_port {net} {
 
 # Return the instance that drives a net, through buffers
 proc driver_through_buffers {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < $::buffer_depth} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return {}
@@ -155,7 +159,7 @@ proc driver_through_buffers {net} {
 
 # Return the port that a net comes from, through buffers
 proc source_port {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < $::buffer_depth} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
