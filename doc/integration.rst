@@ -427,3 +427,38 @@ To move from revision D to revision E you must take the top's GDS, netlist,
 Liberty and SPEF, and rerun your chip timing, LVS and DRC. Only the metal
 layers of the top change. Scan patterns, the floorplan, pin assignment, power
 grid and port budgets need no change.
+
+Revision F mends two reset faults of the top that revisions A to E carry.
+In those revisions a core reset of one ``clk`` cycle while the command link
+is coming up after an earlier reset can leave LINK at 0 until a longer core
+reset, and an AXI reset of one ``axi_clk`` cycle during a CMD write or a core
+register read can be followed by that access's response after the reset. The
+interface specification, section Revision F resets, gives both cases. If your
+chip can assert either reset for a single cycle of its clock, take revision F.
+
+Revision F's top is a new layout from synthesis, with revision C's rules and
+revision D's spare clusters, behind the same ports, pins, pin order and
+outline. The slices are revision D's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Revision E
+     - Revision F
+   * - Views
+     - ``build/handoff/reve``
+     - ``build/handoff/revf``, with revision D's slice, and the constraints
+       of both modes at each level
+   * - Function
+     - as above, with the two reset faults
+     - the same, without them. The AXI slave drops its readies and valids
+       at the edge that first samples ``axi_rst_n`` low
+   * - Top layout
+     - revision D's base layers
+     - new, on the same floorplan, power grid and pin placement
+   * - Scan chains
+     - 35
+     - 35, stitched again by location, so the order of the top's flops
+       differs

@@ -840,6 +840,56 @@ registers (R31): an inverter and a gate of one cluster in series on
 by 31.7 ps and the slices farthest from a free cluster took gates 40 um
 away.
 
+Revision F
+^^^^^^^^^^
+
+Revision F mends two reset faults of the top's RTL that revisions A to E
+share (interface specification, section Revision F resets), and changes no
+slice. Its RTL patch is ``eco/revf/1_link_reset_rtl.patch`` on revision E's
+sources, and its bench patch ``eco/revf/2_link_reset_tb.patch``.
+
+The core end of the command link raised ``up`` once it saw the AXI end
+down, but its synchronized copy of the AXI end's down flag could still show a
+down that ended before its own reset. ``up`` could then be low for one
+``clk`` cycle between two ``axi_clk`` edges, which the AXI end never saw, and
+the AXI end waited for it for good. The core end now changes a one-bit token
+each time ``up`` falls. The AXI end copies the token that it sees while it
+sees ``up`` low, and returns that copy through a synchronizer, and the core
+end raises ``up`` only on a copy of its current token. Since ``up`` stays low
+until the copy matches, the AXI end has seen it low after it fell, and it
+stays down until it sees ``up`` high, so the two ends can neither miss each
+other nor come up on old news. The core end takes each reset from its first
+low sample, and does not raise ``up`` in the cycle after a reset, so that a
+reset during the link's return still reads LINK 0 within its bound. The AXI
+end forgets a low that it saw before a reset while ``up`` still reads high.
+Both resets at once set the token, which makes it known after power-up.
+
+The AXI slave was reset by the two-flop synchronizer alone, so it ran for two
+``axi_clk`` edges after the reset was sampled and could present the response
+of a cut access after a one-cycle reset. Its handshake flops (the state, the
+readies and the valids) are now reset from the edge that first samples
+``axi_rst_n`` low until the synchronized release. The response data, the
+command fields and the AXI registers keep the synchronized reset, because the
+port's minimum input delay of 0 ps needs hold buffers in front of every flop
+that it resets.
+
+The mend needs new flops (the token, its copy and their synchronizers), and
+the spare clusters hold none, so revision F is a new layout of the top rather
+than a metal change. The top runs from synthesis with revision C's rules and
+settings on revision D's slice views (target ``revf-top-base``, in
+``build/revf/lag_top_base``), then revision D's spare stage adds the same
+clusters to its routed database before fill (``build/revf/lag_top``).
+Sign-off holds it to the ports, pins, pin order and outline of revision C's
+final top, which revisions D and E keep, with revision D's goals of area,
+power and slack. Revision E's ECO script and its
+held-route stage stay in the tree for revision E alone.
+
+Revision F's hand-off carries the constraints of each signed-off mode,
+written against the routed netlist from ``constraints/lag_top_func.sdc``,
+``lag_top_shift.sdc`` and the slice's pair by ``flow/handoff_sdc.tcl``. The
+flow's own sessions leave ``scan_en`` switching, so that hold repair sees the
+shift paths, and the SDC that their final stages write is not shipped.
+
 Clocks, resets and test
 -----------------------
 

@@ -44,6 +44,23 @@ Later commits add the run records, this README, and `make reve-paths`
 step reads. Release 1.1 (`893d6e0`, R28) held revisions A, B and C, and
 release 1.0 (`8e77319`, R23) revisions A and B.
 
+**Revision F** (R34) mends two reset faults of the top that revisions A to
+E carry: a one-cycle core reset while the command link comes back could
+leave LINK at 0 for good, and a one-cycle AXI reset could let a cut access's
+response follow the reset (interface specification, section Revision F
+resets). Its RTL and bench patches are in `eco/revf`. The bench's new run
+`test=short_resets` fails on revision E's RTL (27 of 515 reset pairs, 9 of
+them hangs) and passes on revision F's, with every earlier run, and
+`signoff run --only lock,design,bench,coverage,mutants` passed on
+`lag_top_revf` (lines 98.9%, branches 98.4%, mutants 90.0% and 85.0%, R34).
+Its top is a new layout from synthesis with revision C's rules on revision
+D's slices, with revision D's spare stage (`make revf-top`). Revision E's
+metal ECO (`flow/reve/top_eco.tcl` and `eco/reve`) builds revision E alone
+and ran at `9a4f9d0` (R32, R33).
+Revision F's top was routed with 0 router violations in R34. Its ECO rounds,
+spares, sign-off and own checks had not ended at this commit, so revision F
+is not signed off, and its hand-off is not written.
+
 Revision D adds spare cell clusters to revision C's routed databases at
 both levels, and revision E is a metal-only change on revision D's top that
 makes the ECC log keep the first uncorrectable event (`doc/plan.rst`,
@@ -248,7 +265,7 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, revision E's bench, the slices of revisions A and C through global placement, the floorplan check and `signoff run --early` on both levels and on revision C's slice |
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, revision E's and F's benches, the slices of revisions A and C through global placement, the floorplan check on both placed slices, and `signoff run --early` on both levels and on revision C's slice |
 | `make tests` | The bench runs outside the sign-off bench: SEC-DED at every bit through a bucket bank backdoor, and the activity bit of every bucket |
 | `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
 | `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
@@ -273,9 +290,13 @@ Debian package `rumur`.
 | `make revd-slice revd-top` | Revision D: spare clusters on revision C's routed databases, then revision C's fill, GDS and views, in `build/revd` |
 | `make check-spares check-spares-faults` | Judge revision D's spare clusters (complete, tied, outside the channels, within 18 um of every cell, at most 1% of the area), and show the check failing on four faulty copies |
 | `make reve-synth reve-top` | Revision E: its RTL synthesized alone for equivalence, and the metal-only ECO on revision D's final top, in `build/reve` |
-| `make signoff-revd signoff-reve` | Sign-off of revisions D and E with their own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, and the spare cell check |
+| `make signoff-revd signoff-reve` | Sign-off of revisions D and E with their own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, the spare cell check, and the floorplan checks on revision C's placed slice and top |
+| `make check-floorplan-revc` | Holds revision C's placed slice and top, on which revisions D to F stand, to the floorplan and scan targets (`revd-slice` and `revd-top` run it too) |
+| `make revf-sources revf-top` | Revision F: applies `eco/revf` to a copy of revision E's sources in `build/revf/src`, lays the top out from synthesis with revision C's rules on revision D's slice views in `build/revf/lag_top_base`, adds revision D's spare clusters, and writes fill, GDS, views and the hand-off SDC of each mode and level in `build/revf/lag_top`, then checks the placed top's floorplan |
+| `make signoff-revf` | Sign-off of revision D's slice and revision F's top with their own checks: scan shift, reset-x, flat timing, the spare check and the floorplan check |
+| `make release-revf` | Revision F at the release bars: `signoff run --release` on `lag_top_revf` (after `lag_slice_revd`) with every own check, then its hand-off |
 | `make reve-paths` | Worst setup (SS) and hold (FF) slack through each input that revision E's ECO rewired, on revision D's top and on revision E's, in `build/reve/lag_top/reports/eco_paths_*.rpt` |
-| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `reve`, each with a manifest (`make handoff-revd` writes one) |
+| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `revf`, each with a manifest (`make handoff-revd` writes one). Revision F ships the SDC of both signed-off modes, the others the flow's |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
 | `make -j3 release` | Release 1.2: builds revisions C, D and E, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve` with every own check of D and E, the spare check's faults, and the hand-off of C, D and E, and prints revision C's MD5 sums. Run in R33 from a clean clone of `9a4f9d0` in 3 h 55 min |
