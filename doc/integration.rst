@@ -438,7 +438,8 @@ chip can assert either reset for a single cycle of its clock, take revision F.
 
 Revision F's top is a new layout from synthesis, with revision C's rules and
 revision D's spare clusters, behind the same ports, pins, pin order and
-outline. The slices are revision D's.
+outline. The slices are revision D's. Its views are delivered once it is
+signed off.
 
 .. list-table::
    :header-rows: 1

@@ -881,8 +881,8 @@ settings on revision D's slice views (target ``revf-top-base``, in
 clusters to its routed database before fill (``build/revf/lag_top``).
 Sign-off holds it to the ports, pins, pin order and outline of revision C's
 final top, which revisions D and E keep, with revision D's goals of area,
-power and slack. Revision E's ECO script and its
-held-route stage stay in the tree for revision E alone.
+power and slack. Revision E's ECO script and patches
+stay in the tree for revision E alone.
 
 Revision F's hand-off carries the constraints of each signed-off mode,
 written against the routed netlist from ``constraints/lag_top_func.sdc``,

@@ -113,3 +113,119 @@ sign-off bench runs as its twelfth run.
    * - the 11 earlier runs
      - BENCH PASS
      - BENCH PASS
+
+Function sign-off
+-----------------
+
+``signoff run signoff/lag_top_revf.toml -D slice_views=build/revd/lag_slice/views
+--only lock,design,bench,coverage,mutants -j 4`` on ``caebf5e``'s RTL:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 929 s
+
+Lines 98.9%, branches 98.4%, mutants 27 of 30 (90.0%) and 17 of 20 in
+control (85.0%), the bars of revision B's top. The six survivors are those
+that R19 and R22 describe: the SEC-DED constant of slice 2, the core link's
+acknowledge clear with ``~up`` stuck at 1, the scan gate of chain 12, the
+group table's read enable of slice 4, the AXI read data while
+``s_axi_rvalid`` is low (``lag_axi_slave.v:160``, in the logic of
+``rdata`` only), and ``clear_valid`` in ``lag_activity.v:46``. The same run
+on ``a9aecee``'s RTL gave the same figures, and its bench runs took 41 s
+together under a load average near 20, which sign-off noted as over its
+40 s.
+
+Revision D's slice
+------------------
+
+``make signoff-slice-revd SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on this
+machine's rebuild:
+
+.. code-block:: text
+
+   SIGNOFF PASS lag_slice_revd: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   spares: PASS, 20 complete clusters in build/revd/lag_slice/6_final.odb
+
+with the scan shift of its four chains and the floorplan check of revision
+C's placed slice passing. Revision C's rebuilt netlists and top DEF have
+R28's MD5 sums (``817a94c...``, ``533a744...``, ``6dc5046...``), and the
+floorplan check passed on its placed top too.
+
+The layout of revision F's top
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Reached
+     - Result
+   * - 1, ``a9aecee``
+     - global route
+     - 3,037 hold cells on port paths (revision C 1,768); stopped, see above
+   * - 2, ``caebf5e``
+     - placement
+     - ``FAILED: scan: g_scan_gate\[9\].u_in.u_and is not gated with scan_en``
+   * - 3, ``26032e1``
+     - routed, first ECO round
+     - 0 router violations; setup -106.0 ps, hold -47.9 ps before the ECO
+
+In try 2 the placement's repair had buffered the ``scan_en`` tree more than
+eight levels deep, and the stitch's trace from a scan gate back to the port
+stopped at eight. ``26032e1`` lets it follow 32 levels; the limit matters only
+when the trace fails, so revisions A to C place as before.
+
+Try 3 at its stages, against revision C's top on the same machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Revision C
+     - Revision F
+   * - Placement, func with ``scan_en`` 0
+     - 
+     - setup +1.0 ps, hold +4.6 ps
+   * - Global route, before repair
+     - setup -15.6 ps, hold -25.8 ps, 22,046 cells
+     - setup -53.4 ps, hold -26.3 ps, 22,716 cells
+   * - Global route, hold repair (shift, port paths)
+     - 24, 1,768 cells
+     - 176, 2,217 cells
+   * - Global route, after repair
+     - setup +25.3 ps, 23,866 cells, 3,461.4 um2
+     - setup +19.1 ps, hold +12.1 ps, 25,147 cells, 3,581.7 um2
+   * - Routed and extracted, before the first ECO round
+     - setup -17.2 ps, hold +8.2 ps
+     - setup -106.0 ps, hold -47.9 ps
+   * - First ECO round's repair
+     - 137 hold cells, 251 cells changed
+     - 925 hold cells, 1,254 cells changed, 1,400 nets routed again
+
+The global route's 1,281 more cells are mostly BUFx2 (7,676 against 6,606,
++78.0 um2) and repeaters (BUFx6f, BUFx8, BUFx12f, +41.4 um2). The worst
+routed paths were the broadcast data to slice 7 (``bc_data[13]_reg`` to
+``u_slice7``, -106.0 ps) and the reply valid to the staging file's clock
+gates (``u_broadcast.rp_valid_q[4]_reg``, -90.5 ps), the paths into the
+south row that revision C's global route already underestimated (README,
+weak points). The RTL change touches neither, so the new placement alone
+moved them. The first ECO round ended with 0 router violations after one
+route of its 1,400 nets. The second round was still routing its own repair
+(4,428 violations at 60% of its first pass) when this record was written,
+so revision F's spares, finish, sign-off and own checks were not run, and
+``signoff/pending`` lists the top as not signed off. Its figures after the
+first round were not measured: a quick timing script outside the flow, which
+lacks the flow's slice clock figures, gave numbers that do not compare and
+are not used.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME in a clean clone of ``caebf5e``: all 19
+steps passed, and the run failed on the script's count of 16 steps, which
+``26032e1`` raised to 19. In a clean clone of ``628e086``: 19 passed, 0
+failed, exit status 0.

@@ -340,3 +340,15 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 
      - 0 router violations, 0 DRC at each level
      - 3,362 (slice), 3,502 (tops)
+   * - `R34 <R34-revf.rst>`_
+     - revision F's top, a new layout on revision D's slices; revision D's
+       slice signed off again
+     - top routed (try 3) into its first ECO round, not signed off; slice
+       SIGNOFF PASS at the release bars
+     - top -106.0 before the ECO round (+19.1 at the global route); slice
+       +37.0
+     - top -17,785.6 before the ECO round
+     - top -47.9 before the ECO round (+12.1 at the global route); slice +9.3
+     - 0
+     - 0 router violations at the top
+     - 3,581.7 (top at the global route)

@@ -107,6 +107,8 @@ above.
 | `lag_slice`, revision D (`lag_slice_revd`) | SIGNOFF PASS, 29 checks, release 1.2 | R33 |
 | `lag_top`, revision D (`lag_top_revd`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 | `lag_top`, revision E (`lag_top_reve`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
+| `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build | R34 |
+| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass, layout not finished | R34 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -114,16 +116,18 @@ patches in `eco/`, which `make revb-sources` applies to a copy in
 `build/revb/src`. Revision C uses revision B's patched sources unchanged.
 
 Closed: the specification, the protocol models, the RTL of both levels and
-all five revisions, the testbench with its workload figures, coverage and
+all six revisions, the testbench with its workload figures, coverage and
 mutant bars, revision E's ECC log test, the whole flow and sign-off of all
 five revisions with their own checks (scan shift, reset-x, flat timing in
 both modes, the ECO flop check of revision B and the spare check of
 revision D) and hand-off views, release 1.1 (R28) and release 1.2 (R33),
-each from one clean run. Open: revision C's three misses, which revisions
-D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
+each from one clean run, and revision F's RTL, bench test, function
+sign-off and flow. Open: revision F's layout, sign-off, own checks and
+hand-off (R34, `signoff/pending`), and revision C's three misses, which
+revisions D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
 against the goal of 260 ps; the top's 2,556 hold buffers against the goal
 of 2,000; and the slice's 1,374 against 1,000. `signoff/pending` lists all
-three. The weak points are listed below the tables.
+four. The weak points are listed below the tables.
 
 The figures come from the runs named in the table: R01 to R07 on commits
 `2f881bb` to `4700a3a`, R10 on `7385a01`, R14 on `4b260fd` (the slice), R17
@@ -141,7 +145,10 @@ revision D's slice sign-off, the top's held route and revision E's ECO forms),
 R32 on `70f3d4d` and `c78d22f` (revision E's sign-off and own checks,
 revision D's flat timing, the changed paths' slack), and R33 on `9a4f9d0`
 (release 1.2's clean run, whose sign-off figures of the three
-configurations equal those that `runs/signoff.csv` records).
+configurations equal those that `runs/signoff.csv` records), and R34 on
+`a9aecee` to `628e086` (revision F's RTL, test, function sign-off and
+layout tries, revision C rebuilt with R28's MD5 sums, `lag_slice_revd`
+signed off again at the release bars).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -187,6 +194,31 @@ The slices' and the top's power and drop rest on the typical-only macro views
 and the macro powers of the limits, so they are estimates.
 
 Open and weak points:
+
+- Revision F's top is not signed off (R34). Its first routed database had
+  setup -106.0 ps at SS (broadcast data to the south row's slice 7 and the
+  replies to the staging file's clock gates) and hold -47.9 ps at FF before
+  its ECO rounds, against revision C's -17.2 ps and +8.2 ps, and its global
+  route held 25,147 cells and 3,581.7 um2 against revision C's 23,866 and
+  3,461.4 um2, most of the difference in BUFx2 hold and repeater cells. With
+  the spares, the top would then stand above revision D's area goal of
+  3,535 um2. The layout changed by far more than its RTL, so the cause lies
+  in the flow's sensitivity to a new placement, which R34 did not find.
+- Revision F's link token is one bit, set by both resets at once and changed
+  each time `up` falls. A false match needs a change of the token while an
+  earlier change is still unechoed, which the rule that `up` rises only on a
+  match excludes, except when both resets overlap and the force sets the
+  token back. The AXI end is then in reset itself, so it is down and sees
+  `up` low; this rests on reasoning and on the bench's overlapping pairs (4
+  edges before), not on a proof.
+- `test=short_resets` judges LINK at the later reset's start +8 and up to
+  its release +18, and cannot reach the fall bound in 26 of its 515 pairs,
+  where an AXI release comes last. `axi_reset_cut` checks the readies only at
+  the release edge, uses one command (WR_GROUP) and one core register
+  (SEQ_STATUS), and its H+0 cases are accesses that the reset kept from
+  being taken.
+- The bench's runs took 41 s together once under a load average near 20
+  (sign-off's note, over its 40 s), and under 40 s on the next run (R34).
 
 - Revision C's top (R27) reaches the south row's slice clock pins at 261.6
   to 264.1 ps at SS, against the goal of 260 ps; that path holds no delay
