@@ -214,13 +214,21 @@ gates (``u_broadcast.rp_valid_q[4]_reg``, -90.5 ps), the paths into the
 south row that revision C's global route already underestimated (README,
 weak points). The RTL change touches neither, so the new placement alone
 moved them. The first ECO round ended with 0 router violations after one
-route of its 1,400 nets. The second round was still routing its own repair
-(4,428 violations at 60% of its first pass) when this record was written,
-so revision F's spares, finish, sign-off and own checks were not run, and
-``signoff/pending`` lists the top as not signed off. Its figures after the
-first round were not measured: a quick timing script outside the flow, which
-lacks the flow's slice clock figures, gave numbers that do not compare and
-are not used.
+route of its 1,400 nets, and left the top at:
+
+.. code-block:: text
+
+   eco2: before: func: setup WNS -98.0 ps, TNS -16447.7 ps at the slow corner; func: hold WNS 3.8 ps at the fast corner; func: cells 26132 (LVT 2069, RVT 23282, SLVT 781, SLVT share 3.0%); shift and func: hold WNS -12.7 ps at the fast corner
+
+The second round changed 320 cells (98 hold cells on port paths) and routed
+with 0 violations; its result was not measured. Its setup repair gained 8 ps
+in the first round, so the failing paths are not ones that sizing and
+buffering at the ECO can mend: the placement of the south row's broadcast and
+reply paths needs the work. The spare stage had started when the session's
+time ran out, and revision F's finish, sign-off and own checks were not run.
+``signoff/pending`` lists the top as not signed off. A quick timing script
+outside the flow, which lacks the flow's slice clock figures, gave numbers
+that do not compare with the flow's, and they are not used.
 
 CI
 --

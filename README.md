@@ -57,7 +57,8 @@ Its top is a new layout from synthesis with revision C's rules on revision
 D's slices, with revision D's spare stage (`make revf-top`). Revision E's
 metal ECO (`flow/reve/top_eco.tcl` and `eco/reve`) builds revision E alone
 and ran at `9a4f9d0` (R32, R33).
-Revision F's top was routed with 0 router violations in R34. Its ECO rounds,
+Revision F's top was routed with 0 router violations in R34, but its
+setup stood at -98.0 ps after its first ECO round (weak points below). Its
 spares, sign-off and own checks had not ended at this commit, so revision F
 is not signed off, and its hand-off is not written.
 
@@ -200,9 +201,10 @@ Open and weak points:
   replies to the staging file's clock gates) and hold -47.9 ps at FF before
   its ECO rounds, against revision C's -17.2 ps and +8.2 ps, and its global
   route held 25,147 cells and 3,581.7 um2 against revision C's 23,866 and
-  3,461.4 um2, most of the difference in BUFx2 hold and repeater cells. With
-  the spares, the top would then stand above revision D's area goal of
-  3,535 um2. The layout changed by far more than its RTL, so the cause lies
+  3,461.4 um2, most of the difference in BUFx2 hold and repeater cells. Its
+  first ECO round left setup at -98.0 ps and 26,132 cells, and the second
+  changed 320 cells and was not measured. With the spares, the top would
+  stand above revision D's area goal of 3,535 um2. The layout changed by far more than its RTL, so the cause lies
   in the flow's sensitivity to a new placement, which R34 did not find.
 - Revision F's link token is one bit, set by both resets at once and changed
   each time `up` falls. A false match needs a change of the token while an
