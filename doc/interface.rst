@@ -694,9 +694,9 @@ edges from H.
      - The staging file is scanned at two cycles an entry, so the broadcast
        reaches the slices between H+8 and H+135, and ``s_axi_bvalid`` or
        ``s_axi_rvalid`` is set between H+14 and H+146. The response comes at
-       H+14 when the staging file is empty or the entry is the first one
-       read, at H+142 to H+144 after a scan of all 64 entries, and for
-       STALLED at H+136 to H+138 with entry 61 stalled
+       H+14 when the staging file is empty, at H+14 or H+16 when the entry
+       is the first one read, at H+142 to H+144 after a scan of all 64
+       entries, and for STALLED at H+136 to H+138 with entry 61 stalled
    * - Core register read
      - ``s_axi_rvalid`` is set at H+10, except for STALLED
    * - Any core-bound access while the sequencer holds the broadcast
