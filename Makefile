@@ -16,6 +16,11 @@ REVISION_TOP_SETTINGS := flow/revc/settings.tcl flow/revc/top_settings.tcl
 REVISION_STAGE := flow/revc/repair.tcl flow/revc/branch.tcl
 endif
 
+# Revision F's placement rules, on top of revision C's
+ifeq ($(TOP_REVISION),F)
+REVISION_TOP_SETTINGS += flow/revf/top_settings.tcl
+endif
+
 include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
@@ -82,12 +87,13 @@ signoff-top: top-final top-views check-top-floorplan
 
 # Hand-off views of both levels of every revision: GDS, LEF, Liberty of
 # each corner, netlist, parasitics and constraints, with a manifest each.
-# Revision E's slice is revision D's.
+# Revision F's slice is revision D's. Revision E's hand-off is release 1.2's,
+# written at commit 9a4f9d0.
 HANDOFF_DIR := build/handoff
 
-.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve handoff-revf
+.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff-revf
 
-handoff: handoff-reva handoff-revb handoff-revc handoff-revd handoff-reve handoff-revf
+handoff: handoff-reva handoff-revb handoff-revc handoff-revd handoff-revf
 
 handoff-reva: slice-final slice-views top-final top-views
 	bash scripts/handoff.sh A $(SLICE_DIR) $(TOP_DIR) $(HANDOFF_DIR)/reva
@@ -101,22 +107,20 @@ handoff-revc: revc-top
 handoff-revd: revd-top
 	bash scripts/handoff.sh D $(REVD_SLICE_DIR) $(REVD_TOP_DIR) $(HANDOFF_DIR)/revd
 
-handoff-reve: reve-top
-	bash scripts/handoff.sh E $(REVD_SLICE_DIR) $(REVE_TOP_DIR) $(HANDOFF_DIR)/reve
-
 handoff-revf: revf-top
 	bash scripts/handoff.sh F $(REVD_SLICE_DIR) $(REVF_TOP_DIR) $(HANDOFF_DIR)/revf
 
-# Release 1.2: one run that builds revisions C, D and E, signs off revision
-# D's two configurations and revision E's at the release bars with every own
-# check of both, and writes the hand-off of C, D and E. It prints the MD5
+# Release 1.3: one run that builds revisions C, D and F, signs off revision
+# D's two configurations and revision F's top at the release bars with every
+# own check of both, and writes the hand-off of C, D and F. It prints the MD5
 # sums of revision C's routed netlists and top DEF, which must equal release
 # 1.1's. Revisions A and B stand from release 1.1 (release-1.1 rebuilds
-# them). Every step runs, and the target fails if any of them failed.
+# them), and revision E from release 1.2 (commit 9a4f9d0). Every step runs,
+# and the target fails if any of them failed.
 RELEASE_JOBS ?= 4
 RELEASE_MAKE = $(MAKE) --no-print-directory SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_JOBS)
 
-.PHONY: release-reva release-revb release-revc release-revd release-revd-slice release-revd-top release-reve release-revf release-1.1
+.PHONY: release-reva release-revb release-revc release-revd release-revd-slice release-revd-top release-revf release-1.1
 
 release-reva: slice-final slice-views check-floorplan top-final top-views check-top-floorplan
 	$(RELEASE_MAKE) signoff-reva
@@ -136,9 +140,6 @@ release-revd-slice: revd-slice
 release-revd-top: revd-top release-revd-slice
 	$(RELEASE_MAKE) signoff-top-revd
 
-release-reve: reve-top release-revd-slice
-	$(RELEASE_MAKE) signoff-reve
-
 # Revision F: revision D's slice and the new top at the release bars, with
 # every own check of both, then revision F's hand-off
 release-revf: revf-top revc-top release-revd-slice
@@ -149,9 +150,9 @@ release-revf: revf-top revc-top release-revd-slice
 
 release:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k release-revd release-reve || status=1; \
+	$(MAKE) --no-print-directory -k release-revd release-revf || status=1; \
 	$(MAKE) --no-print-directory check-spares-faults || status=1; \
-	$(MAKE) --no-print-directory handoff-revc handoff-revd handoff-reve || status=1; \
+	$(MAKE) --no-print-directory handoff-revc handoff-revd || status=1; \
 	md5sum $(REVC_SLICE_DIR)/6_final.v $(REVC_TOP_DIR)/final.v $(REVC_TOP_DIR)/final.def; \
 	echo "release: exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status

@@ -881,8 +881,27 @@ settings on revision D's slice views (target ``revf-top-base``, in
 clusters to its routed database before fill (``build/revf/lag_top``).
 Sign-off holds it to the ports, pins, pin order and outline of revision C's
 final top, which revisions D and E keep, with revision D's goals of area,
-power and slack. Revision E's ECO script and patches
-stay in the tree for revision E alone.
+power and slack.
+
+Revision F's placement adds one rule to revision C's (``flow/revf``): until
+legalization, a hard blockage keeps the logic out of the south strip as well
+as the row channel, and the south edge's port buffers are then put back
+beside their pins. The slices' pins face north, so the south row's pins
+stand at the bottom of the row channel, and with the channel blocked the
+south strip, 125 um below them, was as near to them as the north strip. On
+revision F's RTL, revision C's placement had put 35 logic cells and 6 flops
+of the broadcast's reply pipeline and of the ECC status there (R35, read
+on R34's database), and strung
+the broadcast data to the south row down to the south strip and back up. The
+south strip now holds only port buffers and repeaters, for every slice's
+broadcast and reply nets in both rows, and the floorplan check of revision
+F's placed top holds it to that.
+
+Revision E's metal ECO on revision D's top (``flow/reve/top_eco.tcl``,
+``scripts/reve_paths.tcl`` and ``signoff/lag_top_reve.toml``) stays in the
+tree but outside the build and CI, since revision F's layout does not need
+it; it runs at commit ``9a4f9d0``. Revision E's RTL and bench patches stay
+in the build, as revision F's sources start from them.
 
 Revision F's hand-off carries the constraints of each signed-off mode,
 written against the routed netlist from ``constraints/lag_top_func.sdc``,

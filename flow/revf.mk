@@ -28,7 +28,7 @@ $(REVF_SRC)/.patched: $(REVE_SRC)/.patched $(REVF_PATCHES)
 
 # The top from synthesis to its second ECO round with revision C's rules and
 # settings, on revision D's slice views
-REVF_MAKE = $(MAKE) --no-print-directory FLOW_REVISION=C \
+REVF_MAKE = $(MAKE) --no-print-directory FLOW_REVISION=C TOP_REVISION=F \
   TOP_DIR=$(REVF_BASE_DIR) TOP_DESIGN=$(REVF_TOP_DESIGN) \
   TOP_SLICE_VIEWS=$(REVD_SLICE_DIR)/views TOP_SLICE_ODB=$(REVD_SLICE_DIR)/6_final.odb
 
@@ -44,7 +44,7 @@ revf-top: revf-top-base
 revf-top-build: $(REVF_TOP_DIR)/final.gds $(REVF_TOP_VIEWS) $(REVF_SDC_VIEWS)
 
 # Spares, then fill, GDS and views, as revision D's top has them
-REVF_TOP_ENV = FLOW_REVISION=C TOP=$(TOP_NAME) OUT_DIR=$(REVF_TOP_DIR) SDC=$(TOP_SDC) SPARE_START=$(REVF_BASE_DIR) \
+REVF_TOP_ENV = FLOW_REVISION=C TOP_REVISION=F TOP=$(TOP_NAME) OUT_DIR=$(REVF_TOP_DIR) SDC=$(TOP_SDC) SPARE_START=$(REVF_BASE_DIR) \
   SLICE_ABSTRACT_DIR=$(REVD_SLICE_DIR)/views SLICE_ODB=$(REVD_SLICE_DIR)/6_final.odb
 
 $(REVF_TOP_DIR)/9_eco2.odb: $(REVF_BASE_DIR)/9_eco2.odb $(REVD_SLICE_VIEWS) flow/revd/top_spares.tcl $(REVD_SPARES) $(REVD_HELD) $(TOP_STAGE)
@@ -86,7 +86,7 @@ $(REVD_SLICE_DIR)/views/$(SLICE)_%.sdc: $(REVD_SLICE_DIR)/6_final.odb constraint
 
 # The placed top before its spares, which stand outside the placement targets
 check-floorplan-revf:
-	CHECK_DB=$(REVF_BASE_DIR)/6_place.odb openroad -exit -no_splash scripts/check_top_floorplan.tcl
+	CHECK_DB=$(REVF_BASE_DIR)/6_place.odb CHECK_SOUTH_STRIP=1 openroad -exit -no_splash scripts/check_top_floorplan.tcl
 
 reset-x-revf: revf-sources
 	RESET_X_RTL=$(REVF_SRC)/rtl RESET_X_DIR=build/checks/reset_x_revf \

@@ -120,6 +120,23 @@ foreach inst [$block getInsts] {
 }
 verdict plain_channels [expr {[llength $intruders] == 0}] "[llength $intruders] cells that a plain channel may not hold [lrange $intruders 0 2]"
 
+# Where asked (revision F), the south strip below the south row holds only
+# buffers and inverters: the south edge's port buffers and repeaters
+if {[info exists ::env(CHECK_SOUTH_STRIP)] && $::env(CHECK_SOUTH_STRIP)} {
+  set south_row_bottom [tcl::mathfunc::min {*}[lmap slice $slices { [$slice getBBox] yMin }]]
+  set south_logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    if {[[$inst getBBox] yMax] <= $south_row_bottom && ![regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend south_logic "[$inst getName] ([$master getName])"
+    }
+  }
+  verdict south_strip [expr {[llength $south_logic] == 0}] "[llength $south_logic] logic cells or flops below the south row [lrange $south_logic 0 2]"
+}
+
 # Check the pin sides
 set misplaced {}
 set pin_count 0

@@ -44,21 +44,20 @@ revc_checks() {
   step revc_slice_early signoff run signoff/lag_slice_revc.toml --early build/revc/lag_slice/4_place.odb --out "$out/revc_slice_early"
 }
 
-# Revision E's and F's benches on their patched sources, on the early slice
-# abstract
-reve_checks() {
+# Revision F's bench on its patched sources, which start from revision E's,
+# on the early slice abstract. Revision F's bench holds revision E's test.
+revf_checks() {
   step reve_sources make reve-sources
-  step reve_top_function signoff run signoff/lag_top_reve.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/reve_top_function"
   step revf_sources make revf-sources
   step revf_top_function signoff run signoff/lag_top_revf.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/revf_top_function"
 }
 
 # Function checks of revision B, on the patched sources, with revision C's
-# and E's checks beside them once the sources are patched
+# and F's checks beside them once the sources are patched
 revb_checks() {
   step revb_sources make revb-sources
   revc_checks &
-  reve_checks &
+  revf_checks &
   step revb_slice_function signoff run signoff/lag_slice_revb.toml -j 2 --only lock,design,bench,coverage,mutants --out "$out/revb_slice_function"
   step revb_top_function signoff run signoff/lag_top_revb.toml -D slice_views=build/lag_top/abstract -j 2 --only lock,design,bench --out "$out/revb_top_function"
   wait
@@ -83,4 +82,4 @@ passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: failed steps: $(grep -l fail "$out"/*.result | xargs -r -n1 basename | sed 's/.result//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]

@@ -68,14 +68,35 @@ set north_row_bottom [tcl::mathfunc::max {*}[lmap slice $slices { microns [[$sli
 set south_row_top [tcl::mathfunc::min {*}[lmap slice $slices { microns [[$slice getBBox] yMax] }]]
 create_blockage -region [list [microns [$core xMin]] $south_row_top \
   [microns [$core xMax]] $north_row_bottom]
-set hard_blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : $blockage} }]
 puts [format "place: row channel from %.2f to %.2f um kept free of logic" $south_row_top $north_row_bottom]
+
+# Where the south strip holds only the south edge's port buffers, keep the
+# logic out of it as well until legalization
+set south_row_bottom [tcl::mathfunc::min {*}[lmap slice $slices { microns [[$slice getBBox] yMin] }]]
+if {!$south_strip_logic} {
+  create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] \
+    [microns [$core xMax]] $south_row_bottom]
+  puts [format "place: south strip below %.2f um kept free of logic" $south_row_bottom]
+}
+set hard_blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : $blockage} }]
 
 # Place the cells in the strips
 global_placement -density $top_place_density -timing_driven
 detailed_placement
 foreach blockage $hard_blockages {
   odb::dbBlockage_destroy $blockage
+}
+
+# Return the cells on a pin's net other than the slices: its port buffers
+proc port_buffers {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] isBlock] ? [continue] : $inst}
+  }]
 }
 
 # Bring the port buffers of west-edge pins at the row channel's height back
@@ -87,20 +108,31 @@ foreach bterm [$block getBTerms] {
   if {[$pin xMin] != [[$block getDieArea] xMin] || $y < $south_row_top || $y > $north_row_bottom} {
     continue
   }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
+  foreach inst [port_buffers $bterm] {
     $inst setLocation [$core xMin] [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     incr moved
   }
 }
 puts "place: $moved port buffers moved beside their row channel pins"
+
+# Bring the port buffers of the south edge's pins back beside their pins,
+# where the south strip was kept free of logic
+if {!$south_strip_logic} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    if {[$pin yMin] != [[$block getDieArea] yMin]} {
+      continue
+    }
+    foreach inst [port_buffers $bterm] {
+      set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
+      $inst setLocation [expr {max($x, [$core xMin])}] [$core yMin]
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "place: $moved port buffers moved beside their south edge pins"
+}
 
 # Bring back the buffers that the blockage pushed away from their nets
 settle_buffers place

@@ -56,6 +56,9 @@ set strap_pitch 10.8
 # Placement
 set top_place_density 0.55
 
+# The south strip may hold logic during global placement
+set south_strip_logic 1
+
 # Repeat long wires, such as those from the west edge to the far slices
 set top_max_wire_length 100
 
@@ -194,4 +197,8 @@ proc top_timing_lines {} {
 # Revision C's top settings
 if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "C"} {
   source [file join [file dirname [info script]] .. revc top_settings.tcl]
+}
+# Revision F's top settings, on top of revision C's
+if {[info exists ::env(TOP_REVISION)] && $::env(TOP_REVISION) eq "F"} {
+  source [file join [file dirname [info script]] .. revf top_settings.tcl]
 }
