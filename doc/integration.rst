@@ -221,9 +221,12 @@ Hand-off views
 --------------
 
 Every revision is delivered at both levels. ``make handoff`` builds the views
-from a clean checkout into ``build/handoff/reva/`` to ``build/handoff/reve/``,
-with a folder for each level and a ``manifest.txt`` that lists every file
-with its MD5 sum and contents. Revision E holds revision D's slice.
+of revisions A to D and F from a clean checkout into ``build/handoff/reva/``
+to ``build/handoff/revf/``, with a folder for each level and a
+``manifest.txt`` that lists every file with its MD5 sum and contents.
+Revision E's views are release 1.2's, which ``make handoff`` at commit
+``9a4f9d0`` writes to ``build/handoff/reve/``. Revisions E and F hold
+revision D's slice.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +414,8 @@ rule, and nothing else changes. The slices are revision D's.
      - Revision E
    * - Views
      - ``build/handoff/revd``
-     - ``build/handoff/reve``, with revision D's slice
+     - ``build/handoff/reve`` (release 1.2, commit ``9a4f9d0``), with
+       revision D's slice
    * - ECC_LOG n
      - the first event since the last CLEAR_ECC or core reset
      - the first uncorrectable event in preference to a corrected one

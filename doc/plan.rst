@@ -796,7 +796,8 @@ one is counted but not logged. Revision E adds the term ``uncorrectable &
 and bench change is ``eco/reve/2_ecc_log_tb.patch``). The interface
 specification, section ECC log in revision E, gives the rule.
 
-The ECO (``flow/reve/top_eco.tcl``, target ``reve-top``) works on revision
+The ECO (``flow/reve/top_eco.tcl``, target ``reve-top`` at commit
+``9a4f9d0``) works on revision
 D's final top. In the netlist the load select of each slice's log is an
 inverter's output, ``load``, that the D-pin logic of the flag and of all
 eleven bucket bits shares. The script finds it by query as the one inverted
@@ -890,17 +891,24 @@ beside their pins. The slices' pins face north, so the south row's pins
 stand at the bottom of the row channel, and with the channel blocked the
 south strip, 125 um below them, was as near to them as the north strip. On
 revision F's RTL, revision C's placement had put 35 logic cells and 6 flops
-of the broadcast's reply pipeline and of the ECC status there (R35, read
-on R34's database), and strung
-the broadcast data to the south row down to the south strip and back up. The
-south strip now holds only port buffers and repeaters, for every slice's
-broadcast and reply nets in both rows, and the floorplan check of revision
-F's placed top holds it to that.
+of the broadcast's reply pipeline and of the ECC status there, and strung
+the broadcast data to the south row down to the south strip and back up
+(R35, read on R34's database). The south strip now holds only port buffers
+and repeaters, for every slice's broadcast and reply nets in both rows, and
+the floorplan check of revision F's placed top holds it to that.
+
+Revision F's second ECO round sizes down the cells of every path that keeps
+the round's setup margin (``repair_timing -recover_power 100``), then
+repairs slew and capacitance again, since after the first round's hold
+repair the top would stand near the area goal before its spares. It always
+runs, where revision C's second round writes its input unchanged when that
+meets every limit.
 
 Revision E's metal ECO on revision D's top (``flow/reve/top_eco.tcl``,
 ``scripts/reve_paths.tcl`` and ``signoff/lag_top_reve.toml``) stays in the
 tree but outside the build and CI, since revision F's layout does not need
-it; it runs at commit ``9a4f9d0``. Revision E's RTL and bench patches stay
+it; it runs at commit ``9a4f9d0``, and ``scripts/reve_paths.tcl`` at
+``c78d22f``. Revision E's RTL and bench patches stay
 in the build, as revision F's sources start from them.
 
 Revision F's hand-off carries the constraints of each signed-off mode,

@@ -352,3 +352,15 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 router violations at the top
      - 3,581.7 (top at the global route)
+   * - `R35 <R35-revf-layout.rst>`_
+     - revision F's top with the south strip kept free of logic; revision
+       D's slice signed off again
+     - top routed into its first ECO round, whose route left 587
+       violations, not signed off; slice SIGNOFF PASS at the release bars
+     - top +4.2 before the ECO round (+38.4 at the global route); slice
+       +37.0
+     - top 0.0 before the ECO round
+     - top +2.0 before the ECO round (+13.5 at the global route); slice +9.3
+     - 0
+     - 0 router violations after the top's route, 587 in its ECO round
+     - 3,479.9 (top at the global route)

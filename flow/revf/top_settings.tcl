@@ -8,7 +8,7 @@
 # u_broadcast.rp_valid_q[4] and [6], and strung the timing-driven
 # placement's buffers of bc_data[13] to the south row down to the south
 # strip and back. Extracted, those wires cost the worst paths about 125 ps
-# more than the global route's estimate (R34).
+# more than the global route's estimate (R34's run, read in R35).
 #
 # The south strip therefore holds only the south edge's port buffers until
 # legalization. Timing-driven placement still keeps the buffers of its
@@ -17,3 +17,13 @@
 # repeaters instead of 336, and the global route read the slices' clock pins
 # 250 to 355 ps apart (R35).
 set south_strip_logic 0
+
+# The second ECO round sizes down the cells of every path that keeps its
+# setup margin, and so always runs. The first round's 685 hold cells would
+# take the routed top from 3,479.9 to about 3,530 um2 of cells, over
+# revision D's area goal of 3,535 um2 once the spares' 25 um2 join them. On
+# the routed database before the first round, this recovery took 208 um2
+# off 2,092 cells, against 41 um2 at 50% of the paths (R35, in a script
+# outside the flow).
+set eco_area_recovery {eco2 100}
+set eco_skip_when_met {}

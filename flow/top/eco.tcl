@@ -61,8 +61,24 @@ set slice_insertion [slice_clock_insertion]
 # Routes again on the router's violations, at most
 set eco_violation_repairs 2
 
+# Routes in all, each after the one before stopped on pins without access.
+# Revision F's first round stopped on one scan enable pin of a staging-file
+# flop in each of its first two routes, a different one each time (R35).
+set eco_route_attempts 6
+
 # The buffer that drives a long net over a slice, in the flavour it had
 set eco_strong_buffer BUFx16f_ASAP7_75t_
+
+# Return the standard cells' area in um2, taps left out
+proc cell_area_um2 {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / 1e6}]
+}
 
 # Return each instance's master and place, and each net's pins
 proc snapshot {} {
@@ -215,6 +231,20 @@ dict for {name loads} $over_fanout {
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $round_setup_margin
 unset_case_analysis [get_ports scan_en]
+
+# Where the settings ask it of this round, size down the cells of paths
+# that keep the round's setup margin, then repair slew and capacitance again
+if {[info exists eco_area_recovery] && [dict exists $eco_area_recovery $stage]} {
+  set area_before [cell_area_um2]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -recover_power [dict get $eco_area_recovery $stage] -setup_margin $round_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  set area_recovered [cell_area_um2]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  puts [format "%s: area recovery at %s%% of the paths: %.1f um2 of cells, %.1f after it, %.1f after the slew repair" \
+    $stage [dict get $eco_area_recovery $stage] $area_before $area_recovered [cell_area_um2]]
+}
+
 unset_dont_use $hold_cells
 repair_hold $round_hold_margin -max_buffer_percent $top_hold_buffer_percent
 set_dont_use $top_dont_use
@@ -380,7 +410,7 @@ for {set attempt 1} {1} {incr attempt} {
     continue
   }
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {$attempt >= $eco_route_attempts || ![llength $pins]} {
     fail "$stage: detailed route stopped: $message"
   }
   set unrouted 0

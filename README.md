@@ -54,13 +54,19 @@ them hangs) and passes on revision F's, with every earlier run, and
 `signoff run --only lock,design,bench,coverage,mutants` passed on
 `lag_top_revf` (lines 98.9%, branches 98.4%, mutants 90.0% and 85.0%, R34).
 Its top is a new layout from synthesis with revision C's rules on revision
-D's slices, with revision D's spare stage (`make revf-top`). Revision E's
-metal ECO (`flow/reve/top_eco.tcl` and `eco/reve`) builds revision E alone
-and ran at `9a4f9d0` (R32, R33).
-Revision F's top was routed with 0 router violations in R34, but its
-setup stood at -98.0 ps after its first ECO round (weak points below). Its
-spares, sign-off and own checks had not ended at this commit, so revision F
-is not signed off, and its hand-off is not written.
+D's slices, with revision D's spare stage (`make revf-top`), and one rule of
+its own: the top's logic stays out of the south strip until legalization
+(`doc/plan.rst`, section Revision F). With that rule the routed top read
+setup +4.2 ps at SS and hold +2.0 ps at FF before its ECO rounds, against
+-106.0 ps and -47.9 ps without it (R34) and revision C's -17.2 ps and
++8.2 ps, and its global route held 24,260 cells and 3,479.9 um2 (R35). Its
+first ECO round's third and fourth routes each left 587 router violations
+in the north strip, and the round was stopped (weak points below). Revision F is not
+signed off, its own checks have not run on a finished top, and its hand-off
+is not written. Revision E's metal ECO (`flow/reve/top_eco.tcl`,
+`signoff/lag_top_reve.toml`) stays in the tree outside the build and CI,
+and runs at `9a4f9d0` (R32, R33), and `scripts/reve_paths.tcl` at
+`c78d22f`.
 
 Revision D adds spare cell clusters to revision C's routed databases at
 both levels, and revision E is a metal-only change on revision D's top that
@@ -108,8 +114,8 @@ above.
 | `lag_slice`, revision D (`lag_slice_revd`) | SIGNOFF PASS, 29 checks, release 1.2 | R33 |
 | `lag_top`, revision D (`lag_top_revd`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 | `lag_top`, revision E (`lag_top_reve`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
-| `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build | R34 |
-| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass, layout not finished | R34 |
+| `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build, with its scan shift, floorplan and spare checks | R34, R35 |
+| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass; the first ECO round's route left 587 router violations | R34, R35 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -123,8 +129,9 @@ five revisions with their own checks (scan shift, reset-x, flat timing in
 both modes, the ECO flop check of revision B and the spare check of
 revision D) and hand-off views, release 1.1 (R28) and release 1.2 (R33),
 each from one clean run, and revision F's RTL, bench test, function
-sign-off and flow. Open: revision F's layout, sign-off, own checks and
-hand-off (R34, `signoff/pending`), and revision C's three misses, which
+sign-off and flow, and the cause of revision F's setup loss at the top
+(R35). Open: revision F's layout, sign-off, own checks and hand-off (R35,
+`signoff/pending`), and revision C's three misses, which
 revisions D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
 against the goal of 260 ps; the top's 2,556 hold buffers against the goal
 of 2,000; and the slice's 1,374 against 1,000. `signoff/pending` lists all
@@ -149,7 +156,9 @@ revision D's flat timing, the changed paths' slack), and R33 on `9a4f9d0`
 configurations equal those that `runs/signoff.csv` records), and R34 on
 `a9aecee` to `628e086` (revision F's RTL, test, function sign-off and
 layout tries, revision C rebuilt with R28's MD5 sums, `lag_slice_revd`
-signed off again at the release bars).
+signed off again at the release bars), and R35 on `591700c` (revision F's
+placement rule, its layout to the first ECO round, `lag_slice_revd` at the
+release bars once more).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -196,16 +205,21 @@ and the macro powers of the limits, so they are estimates.
 
 Open and weak points:
 
-- Revision F's top is not signed off (R34). Its first routed database had
-  setup -106.0 ps at SS (broadcast data to the south row's slice 7 and the
-  replies to the staging file's clock gates) and hold -47.9 ps at FF before
-  its ECO rounds, against revision C's -17.2 ps and +8.2 ps, and its global
-  route held 25,147 cells and 3,581.7 um2 against revision C's 23,866 and
-  3,461.4 um2, most of the difference in BUFx2 hold and repeater cells. Its
-  first ECO round left setup at -98.0 ps and 26,132 cells, and the second
-  changed 320 cells and was not measured. With the spares, the top would
-  stand above revision D's area goal of 3,535 um2. The layout changed by far more than its RTL, so the cause lies
-  in the flow's sensitivity to a new placement, which R34 did not find.
+- Revision F's top is not signed off (R35). Its first ECO round on the
+  routed top added 685 hold cells (99 on shift paths at 6 ps, 586 on port
+  paths at 13 ps) and changed 856 cells. Its first two routes stopped on a
+  scan enable pin of a staging-file flop without access (DRT-1231), and the
+  third and fourth each left the same 587 violations in the north strip
+  between x = 140 and 260 um, mostly end-of-line keep-out, spacing and
+  shorts on M2 to M4, where the staging file stands at about 69% of the
+  rows. The fifth route was stopped. Why revision C's rules route that
+  strip on revision C's top (137 hold cells at its first round) and not
+  here was not found. The flow now allows six routes a round, and revision
+  F's second round sizes down the cells of every path that keeps its setup
+  margin: after the first round the top would hold about 3,530 um2 of cells,
+  over the area goal of 3,535 um2 once the spares' 25 um2 join. That
+  recovery took 208 um2 off 2,092 cells in a script on the routed database
+  before the first round, and has not yet run in the flow (R35).
 - Revision F's link token is one bit, set by both resets at once and changed
   each time `up` falls. A false match needs a change of the token while an
   earlier change is still unechoed, which the rule that `up` rises only on a
@@ -299,7 +313,7 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, revision E's and F's benches, the slices of revisions A and C through global placement, the floorplan check on both placed slices, and `signoff run --early` on both levels and on revision C's slice |
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `make tests`, the function checks of revisions B and C, revision F's bench (which holds revision E's test), the slices of revisions A and C through global placement, the floorplan check on both placed slices, and `signoff run --early` on both levels and on revision C's slice |
 | `make tests` | The bench runs outside the sign-off bench: SEC-DED at every bit through a bucket bank backdoor, and the activity bit of every bucket |
 | `make slice-place` | Slice synthesis, floorplan, power grid, scan and global placement in `build/lag_slice` |
 | `make top-place` | Top synthesis, slice abstract, floorplan, power grid and global placement in `build/lag_top` |
@@ -323,17 +337,15 @@ Debian package `rumur`.
 | `make images images-revc` | Draw the layout pictures in `doc/images` from the final databases |
 | `make revd-slice revd-top` | Revision D: spare clusters on revision C's routed databases, then revision C's fill, GDS and views, in `build/revd` |
 | `make check-spares check-spares-faults` | Judge revision D's spare clusters (complete, tied, outside the channels, within 18 um of every cell, at most 1% of the area), and show the check failing on four faulty copies |
-| `make reve-synth reve-top` | Revision E: its RTL synthesized alone for equivalence, and the metal-only ECO on revision D's final top, in `build/reve` |
-| `make signoff-revd signoff-reve` | Sign-off of revisions D and E with their own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, the spare cell check, and the floorplan checks on revision C's placed slice and top |
+| `make signoff-revd` | Sign-off of revision D with its own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, the spare cell check, and the floorplan checks on revision C's placed slice and top |
 | `make check-floorplan-revc` | Holds revision C's placed slice and top, on which revisions D to F stand, to the floorplan and scan targets (`revd-slice` and `revd-top` run it too) |
 | `make revf-sources revf-top` | Revision F: applies `eco/revf` to a copy of revision E's sources in `build/revf/src`, lays the top out from synthesis with revision C's rules on revision D's slice views in `build/revf/lag_top_base`, adds revision D's spare clusters, and writes fill, GDS, views and the hand-off SDC of each mode and level in `build/revf/lag_top`, then checks the placed top's floorplan |
 | `make signoff-revf` | Sign-off of revision D's slice and revision F's top with their own checks: scan shift, reset-x, flat timing, the spare check and the floorplan check |
 | `make release-revf` | Revision F at the release bars: `signoff run --release` on `lag_top_revf` (after `lag_slice_revd`) with every own check, then its hand-off |
-| `make reve-paths` | Worst setup (SS) and hold (FF) slack through each input that revision E's ECO rewired, on revision D's top and on revision E's, in `build/reve/lag_top/reports/eco_paths_*.rpt` |
-| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of every revision to `build/handoff/reva` to `revf`, each with a manifest (`make handoff-revd` writes one). Revision F ships the SDC of both signed-off modes, the others the flow's |
+| `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A to D and F to `build/handoff/reva` to `revf`, each with a manifest (`make handoff-revd` writes one). Revision F ships the SDC of both signed-off modes, the others the flow's. Revision E's hand-off is release 1.2's |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
-| `make -j3 release` | Release 1.2: builds revisions C, D and E, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_reve` with every own check of D and E, the spare check's faults, and the hand-off of C, D and E, and prints revision C's MD5 sums. Run in R33 from a clean clone of `9a4f9d0` in 3 h 55 min |
+| `make -j3 release` | Release 1.3: builds revisions C, D and F, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_revf` with every own check of D and F, the spare check's faults, and the hand-off of C, D and F, and prints revision C's MD5 sums. Not yet run: revision F's top is not finished, and revision D's top was last signed off at the release bars in R33. Release 1.2's target, with revision E, runs at `9a4f9d0` (R33, 3 h 55 min from a clean clone) |
 | `make -j3 release-1.1` | Release 1.1: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then their hand-off |
 
 `make -j3 release` (now `release-1.1`) from a clean clone of `893d6e0`
