@@ -63,3 +63,16 @@ images-revd: $(IMAGE_DIR)/lag_top_revd_final.png
 
 $(IMAGE_DIR)/lag_top_revd_final.png: $(IMAGE_REVD_TOP_DB) $(IMAGE_REVD_SLICE_DB) flow/revd/image.tcl
 	$(call draw_image,IMAGE_DB=$< IMAGE_SLICE_DB=$(IMAGE_REVD_SLICE_DB) IMAGE_WIDTH=1000,flow/revd/image.tcl)
+
+# Revision F's placed top beside revision C's, both drawn the same way
+IMAGE_REVC_PLACE_DB = $(abspath $(REVC_TOP_DIR)/6_place.odb)
+IMAGE_REVF_PLACE_DB = $(abspath $(REVF_BASE_DIR)/6_place.odb)
+
+.PHONY: images-revf
+images-revf: $(IMAGE_DIR)/lag_top_revc_place.png $(IMAGE_DIR)/lag_top_revf_place.png
+
+$(IMAGE_DIR)/lag_top_revc_place.png: $(IMAGE_REVC_PLACE_DB) flow/top/image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_VIEW=cells IMAGE_WIDTH=500,flow/top/image.tcl)
+
+$(IMAGE_DIR)/lag_top_revf_place.png: $(IMAGE_REVF_PLACE_DB) flow/top/image.tcl
+	$(call draw_image,IMAGE_DB=$< IMAGE_VIEW=cells IMAGE_WIDTH=500,flow/top/image.tcl)

@@ -25,6 +25,16 @@ buffers yellow, repeaters cyan, clock buffers green and the slices' clock
 branch red; other cells are grey and the wires are hidden. Revision B's top
 is revision A's with the revision B slices.
 
+| Revision C's placed top (drawn in R35) | Revision F's placed top (drawn in R35) |
+|---|---|
+| ![Revision C's placed top](doc/images/lag_top_revc_place.png) | ![Revision F's placed top](doc/images/lag_top_revf_place.png) |
+
+The placed tops (`make images-revf`, from the placed databases of R34 for
+revision C and R35 for revision F) draw the cells in grey and the slices in
+outline. Revision F keeps the south strip to its port
+buffers and repeaters, and its north strip's logic reaches about 20 um
+further east than revision C's.
+
 ## Status
 
 **Release 1.2** (`9a4f9d0`, R33) is the release of record. One run of
@@ -334,7 +344,7 @@ Debian package `rumur`.
 | `make scan-shift-revc reset-x-revc flat-timing-revc` | The own checks on revision C |
 | `make cell-count clock-stages hold-chains` | Report the routed levels' cells by kind, the top's clock tree stage by stage, and the hold chains against their slack. Give `SLICE_DIR=build/revc/lag_slice TOP_DIR=build/revc/lag_top` for revision C |
 | `make power-kinds` | The cell count with each kind's power, from the sign-off run's power of each instance (`REPORTS_SLICE_SIGNOFF` and `REPORTS_TOP_SIGNOFF` name the runs) |
-| `make images images-revc` | Draw the layout pictures in `doc/images` from the final databases |
+| `make images images-revc images-revf` | Draw the layout pictures in `doc/images` from the final databases, and for revision F from the placed tops of revisions C and F |
 | `make revd-slice revd-top` | Revision D: spare clusters on revision C's routed databases, then revision C's fill, GDS and views, in `build/revd` |
 | `make check-spares check-spares-faults` | Judge revision D's spare clusters (complete, tied, outside the channels, within 18 um of every cell, at most 1% of the area), and show the check failing on four faulty copies |
 | `make signoff-revd` | Sign-off of revision D with its own checks: scan shift, reset-x, flat timing compared with revision C's R28 figures, the spare cell check, and the floorplan checks on revision C's placed slice and top |
