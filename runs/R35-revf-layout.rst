@@ -149,6 +149,21 @@ Two changes for the next run, committed but not yet run in the flow:
   where the flow read +4.2 ps, since it lacks the flow's slice clock
   figures, so only its area figures are used.
 
+An experiment at the end of the session ran the first round with the
+recovery in it instead (a copy of the flow outside the repository, in
+``/var/cache/lag_exp``):
+
+.. code-block:: text
+
+   eco: area recovery at 100% of the paths: 3490.2 um2 of cells, 3249.6 after it, 3252.9 after the slew repair
+   eco: hold repair: 99 cells for shift paths at 6 ps, 597 cells for port paths at 13 ps, 0 cells for register paths at 10 ps, 0 cells for macro paths at 12 ps
+   eco: 3120 new, moved or resized cells, 5044 nets to route again, and 6175 beside them
+   eco: route 1 stopped on 1 pins without access; 120 nets around them to route again
+
+Its first route stopped on the same pin as the round above,
+``u_staging.g_entry[37].entry_q[3]_reg/SE``, after 658 violations at its
+first iteration, and it was still routing when the session ended.
+
 Revision D's slice at the release bars
 --------------------------------------
 
@@ -175,5 +190,5 @@ was not run.
 CI
 --
 
-``bash .ci/run`` with an empty HOME in a clean clone of ``591700c``: 18
-passed, 0 failed, exit status 0.
+``bash .ci/run`` with an empty HOME in clean clones of ``591700c``,
+``9490ee3`` and ``2dcec91``: 18 passed, 0 failed, exit status 0, each.

@@ -229,7 +229,12 @@ Open and weak points:
   margin: after the first round the top would hold about 3,530 um2 of cells,
   over the area goal of 3,535 um2 once the spares' 25 um2 join. That
   recovery took 208 um2 off 2,092 cells in a script on the routed database
-  before the first round, and has not yet run in the flow (R35).
+  before the first round, and has not yet run in the flow's second round.
+  Run in the first round instead, in a copy of the flow, it took the cells
+  from 3,490.2 to 3,252.9 um2 before the hold repair, and that round's first
+  route stopped on the same scan enable pin,
+  `u_staging.g_entry[37].entry_q[3]_reg/SE`; it was still routing when the
+  session ended (R35).
 - Revision F's link token is one bit, set by both resets at once and changed
   each time `up` falls. A false match needs a change of the token while an
   earlier change is still unechoed, which the rule that `up` rises only on a
