@@ -166,9 +166,9 @@ revision D's flat timing, the changed paths' slack), and R33 on `9a4f9d0`
 configurations equal those that `runs/signoff.csv` records), and R34 on
 `a9aecee` to `628e086` (revision F's RTL, test, function sign-off and
 layout tries, revision C rebuilt with R28's MD5 sums, `lag_slice_revd`
-signed off again at the release bars), and R35 on `591700c` (revision F's
-placement rule, its layout to the first ECO round, `lag_slice_revd` at the
-release bars once more).
+signed off again at the release bars), and R35 on `591700c` and the
+commits after it (revision F's placement rule, its layout to the first ECO
+round, `lag_slice_revd` at the release bars once more).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
