@@ -904,6 +904,22 @@ repair the top would stand near the area goal before its spares. It always
 runs, where revision C's second round writes its input unchanged when that
 meets every limit.
 
+Revision F's two ECO rounds take every wire off once their cells are legal,
+and route the whole top again from a new global route, as the route stage
+does (``eco_full_route`` in ``flow/revf/top_settings.tcl``). Revision C's
+rounds route again only the nets of the cells that they change and of the
+cells beside them, and the detailed router fits those nets between the
+wires that it keeps. Revision F's first round changed 856 cells, 677 of
+them in the north strip, and so took the wires off 4,801 nets there. Among
+the kept wires of the staging file the router twice stopped on a scan
+enable pin that it found no access to (DRT-1231), and twice kept the same
+587 violations from its fourth iteration to its 64th; of those that name
+two nets, 233 pair a net routed again with a kept one (R35, read in R36).
+Routed whole, the same round left 0 violations after seven iterations in
+28 minutes on 12 threads (R36). The router works over the whole top in each
+iteration either way, so the whole route costs no more than the partial
+one, whose first two iterations took 14 and 12 minutes.
+
 Revision E's metal ECO on revision D's top (``flow/reve/top_eco.tcl``,
 ``scripts/reve_paths.tcl`` and ``signoff/lag_top_reve.toml``) stays in the
 tree but outside the build and CI, since revision F's layout does not need

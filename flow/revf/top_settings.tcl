@@ -27,3 +27,7 @@ set south_strip_logic 0
 # outside the flow).
 set eco_area_recovery {eco2 100}
 set eco_skip_when_met {}
+
+# Both ECO rounds take every wire off once their cells are legal and route
+# the top again from a new global route (flow/top/eco.tcl)
+set eco_full_route {eco eco2}

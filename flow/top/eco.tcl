@@ -95,11 +95,31 @@ proc snapshot {} {
   return [list $insts $nets]
 }
 
+# Where the settings ask it of this round, the round takes every wire off
+# once its cells are legal, and routes the top again from a new global
+# route, as the route stage does. Otherwise it routes again only what it
+# changed and the nets beside it, among the wires that it keeps.
+#
+# The detailed router keeps the wires that it finds and fits the nets
+# without wires between them (as R29 found for the spares). Revision F's
+# first round changed 856 cells, 677 of them in the north strip, and so
+# took the wires off 4,801 nets there, 3,114 of them only for lying beside
+# a changed cell. Among the kept wires of the staging file the router then
+# stopped twice on a scan enable pin without access (DRT-1231) and twice
+# kept the same 587 violations from its 4th iteration to its 64th; of
+# those that name two nets, 233 pair a routed-again net with a kept one
+# (R35, read in R36). Each of its iterations took as long as the route
+# stage's (12 to 14 minutes on 12 threads), since the router works over the
+# whole top either way, so routing the top again costs no more.
+set full_route [expr {[info exists eco_full_route] && $stage in $eco_full_route}]
+
 # Read the routed wires, extracted in a session of their own. The repairs
 # estimate the nets that they change without wires (EST-0027): estimating
 # every net on the global route first stopped the repair with EST-0104
 # (inconsistent parasitics state).
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 utl::teeStringBegin
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build_dir/$input.spef
@@ -272,6 +292,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+write_db $build_dir/${output}_placed.odb
 
 # Take the wires off the nets of every cell within a margin of a cell. The
 # router can stop with DRT-1231 on a pin that it finds no access to beside
@@ -311,34 +332,47 @@ proc unroute_around {inst margin_um} {
   return $count
 }
 
-# Take the wires off every net whose pins changed or moved, so that the
-# router routes it again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-  set touched [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-      set touched 1
+if {$full_route} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  puts "$stage: [dict size $changed_insts] new, moved or resized cells; every wire taken off, $rerouted nets to route again"
+  pin_access
+  global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -verbose
+} else {
+  # Take the wires off every net whose pins changed or moved, so that the
+  # router routes it again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    set touched [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  # The router stopped with DRT-1231 beside new cells on the first run of this
+  # stage, so the nets of the cells that touch each new or moved cell are
+  # routed again with it
+  set neighbours 0
+  dict for {name -} $changed_insts {
+    incr neighbours [unroute_around [$block findInst $name] 0.1]
+  }
+  puts "$stage: [dict size $changed_insts] new, moved or resized cells, $rerouted nets to route again, and $neighbours beside them"
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 }
-# The router stopped with DRT-1231 beside new cells on the first run of this
-# stage, so the nets of the cells that touch each new or moved cell are
-# routed again with it
-set neighbours 0
-dict for {name -} $changed_insts {
-  incr neighbours [unroute_around [$block findInst $name] 0.1]
-}
-puts "$stage: [dict size $changed_insts] new, moved or resized cells, $rerouted nets to route again, and $neighbours beside them"
-global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
 # Take the wires off the nets that the router's violations name, and off
 # the nets of every cell within a margin of a violation. Return the count.
