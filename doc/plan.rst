@@ -902,7 +902,11 @@ the round's setup margin (``repair_timing -recover_power 100``), then
 repairs slew and capacitance again, since after the first round's hold
 repair the top would stand near the area goal before its spares. It always
 runs, where revision C's second round writes its input unchanged when that
-meets every limit.
+meets every limit. On R36's top it resized 2,367 cells and took 1,293
+repeaters of long wires from BUFx6f, BUFx12f or BUFx16f down to BUFx2, and
+the finished top missed setup by 42.8 ps at SS on the net from
+``bc_data[41]_reg`` over the slices to ``u_slice7``: the recovery is to
+leave those repeaters alone, which it does not yet do.
 
 Revision F's two ECO rounds take every wire off once their cells are legal,
 and route the whole top again from a new global route, as the route stage

@@ -364,3 +364,14 @@ setup uncertainty. Area is the standard-cell area without fill.
      - 0
      - 0 router violations after the top's route, 587 in its ECO round
      - 3,479.9 (top at the global route)
+   * - `R36 <R36-revf-eco-route.rst>`_
+     - revision F's top with its ECO rounds routed whole; revision D's
+       slice signed off again
+     - top finished (spares, GDS, views); sign-off failed on slack and
+       electrical; slice SIGNOFF PASS at the release bars
+     - top -42.8 (sign-off); slice +37.0
+     - top -626.3 (flow)
+     - top +6.4 (flow); slice +9.3
+     - 0
+     - 0 router violations after both ECO rounds and the spares
+     - 3,348.1 (top, with spares)

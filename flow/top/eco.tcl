@@ -108,9 +108,10 @@ proc snapshot {} {
 # stopped twice on a scan enable pin without access (DRT-1231) and twice
 # kept the same 587 violations from its 4th iteration to its 64th; of
 # those that name two nets, 233 pair a routed-again net with a kept one
-# (R35, read in R36). Each of its iterations took as long as the route
-# stage's (12 to 14 minutes on 12 threads), since the router works over the
-# whole top either way, so routing the top again costs no more.
+# (R35, read in R36). The router works over the whole top in each
+# iteration either way: that round's first two iterations took 14 and 12
+# minutes on 12 threads, and the same round routed whole left 0 violations
+# after seven iterations in 28 minutes (R36).
 set full_route [expr {[info exists eco_full_route] && $stage in $eco_full_route}]
 
 # Read the routed wires, extracted in a session of their own. The repairs

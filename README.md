@@ -70,10 +70,19 @@ its own: the top's logic stays out of the south strip until legalization
 setup +4.2 ps at SS and hold +2.0 ps at FF before its ECO rounds, against
 -106.0 ps and -47.9 ps without it (R34) and revision C's -17.2 ps and
 +8.2 ps, and its global route held 24,260 cells and 3,479.9 um2 (R35). Its
-first ECO round's third and fourth routes each left 587 router violations
-in the north strip, and the round was stopped (weak points below). Revision F is not
-signed off, its own checks have not run on a finished top, and its hand-off
-is not written. Revision E's metal ECO (`flow/reve/top_eco.tcl`,
+two ECO rounds take every wire off once their cells are legal and route the
+whole top again, since routed only where they changed, among the wires that
+the router keeps, the first round left 587 router violations in the staging
+file (R35; `doc/plan.rst`, section Revision F). So routed, the first round
+(685 hold cells) and the second (area recovery, 195 hold cells) each left 0
+router violations (R36). Its spares, finish, GDS and views ran, but the
+finished top is not signed off: `signoff run --release` on `lag_top_revf`
+failed its slack check (setup -42.8 ps at SS, `bc_data[41]_reg` to
+`u_slice7`, 53 of 10,182 endpoints; output setup -3.0 ps) and its electrical
+check (55 pins over the 320 ps slew limit at SS), since the second round's
+area recovery took 1,293 repeaters of long wires down to BUFx2 (R36, weak
+points below). Its own checks and hand-off have not run on a signed-off top.
+Revision E's metal ECO (`flow/reve/top_eco.tcl`,
 `signoff/lag_top_reve.toml`) stays in the tree outside the build and CI,
 and runs at `9a4f9d0` (R32, R33), and `scripts/reve_paths.tcl` at
 `c78d22f`.
@@ -124,8 +133,8 @@ above.
 | `lag_slice`, revision D (`lag_slice_revd`) | SIGNOFF PASS, 29 checks, release 1.2 | R33 |
 | `lag_top`, revision D (`lag_top_revd`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 | `lag_top`, revision E (`lag_top_reve`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
-| `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build, with its scan shift, floorplan and spare checks | R34, R35 |
-| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass; the first ECO round's route left 587 router violations | R34, R35 |
+| `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build, with its scan shift, floorplan and spare checks | R34, R35, R36 |
+| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass; the finished top fails slack (setup -42.8 ps at SS) and electrical (55 pins over the slew limit at SS) | R34, R36 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -139,9 +148,12 @@ five revisions with their own checks (scan shift, reset-x, flat timing in
 both modes, the ECO flop check of revision B and the spare check of
 revision D) and hand-off views, release 1.1 (R28) and release 1.2 (R33),
 each from one clean run, and revision F's RTL, bench test, function
-sign-off and flow, and the cause of revision F's setup loss at the top
-(R35). Open: revision F's layout, sign-off, own checks and hand-off (R35,
-`signoff/pending`), and revision C's three misses, which
+sign-off and flow, the cause of revision F's setup loss at the top
+(R35), and the cause of its first ECO round's route failure, mended by
+routing each round's top whole (R36). Open: revision F's second ECO round,
+whose area recovery took the long wires' repeaters down, and its sign-off,
+own checks and hand-off (R36, `signoff/pending`), and revision C's three
+misses, which
 revisions D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
 against the goal of 260 ps; the top's 2,556 hold buffers against the goal
 of 2,000; and the slice's 1,374 against 1,000. `signoff/pending` lists all
@@ -168,7 +180,10 @@ configurations equal those that `runs/signoff.csv` records), and R34 on
 layout tries, revision C rebuilt with R28's MD5 sums, `lag_slice_revd`
 signed off again at the release bars), and R35 on `591700c` and the
 commits after it (revision F's placement rule, its layout to the first ECO
-round, `lag_slice_revd` at the release bars once more).
+round, `lag_slice_revd` at the release bars once more), and R36 on
+`8cc7107` and the commits after it (revision F's ECO rounds routed whole,
+its finished top and its sign-off run, `lag_slice_revd` at the release bars
+once more).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -215,26 +230,25 @@ and the macro powers of the limits, so they are estimates.
 
 Open and weak points:
 
-- Revision F's top is not signed off (R35). Its first ECO round on the
-  routed top added 685 hold cells (99 on shift paths at 6 ps, 586 on port
-  paths at 13 ps) and changed 856 cells. Its first two routes stopped on a
-  scan enable pin of a staging-file flop without access (DRT-1231), and the
-  third and fourth each left the same 587 violations in the north strip
-  between x = 140 and 260 um, mostly end-of-line keep-out, spacing and
-  shorts on M2 to M4, where the staging file stands at about 69% of the
-  rows. The fifth route was stopped. Why revision C's rules route that
-  strip on revision C's top (137 hold cells at its first round) and not
-  here was not found. The flow now allows six routes a round, and revision
-  F's second round sizes down the cells of every path that keeps its setup
-  margin: after the first round the top would hold about 3,530 um2 of cells,
-  over the area goal of 3,535 um2 once the spares' 25 um2 join. That
-  recovery took 208 um2 off 2,092 cells in a script on the routed database
-  before the first round, and has not yet run in the flow's second round.
-  Run in the first round instead, in a copy of the flow, it took the cells
-  from 3,490.2 to 3,252.9 um2 before the hold repair, and that round's first
-  route stopped on the same scan enable pin,
-  `u_staging.g_entry[37].entry_q[3]_reg/SE`; it was still routing when the
-  session ended (R35).
+- Revision F's top is not signed off (R36). Its second ECO round's area
+  recovery (`repair_timing -recover_power 100` with a setup margin of 60 ps)
+  resized 2,367 cells, among them 1,372 repeaters of long wires, 1,293 of
+  them from BUFx6f, BUFx12f or BUFx16f to BUFx2, and took 242 um2 off the
+  cells; the finished top then read setup -42.8 ps at SS on the net from
+  `bc_data[41]_reg` over the slices to `u_slice7`, and 55 pins over the slew
+  limit at SS, with hold +6.4 ps at FF and 3,348.1 um2 of cells (R36). The
+  recovery is to leave those repeaters alone; without any recovery the top
+  would stand near 3,587 um2 with its spares, over the goal of 3,535 um2.
+  The first round changed setup from +4.2 ps to -20.5 ps with the 30 ps
+  allowance at the slices' clock pins that the rounds repair to, since its
+  repairs were judged on wires that it then routed again.
+- The spare stage routes its tie nets with every other wire held, then
+  routes them again with their neighbours. On revision F's top that second
+  route stopped on the scan enable pin of
+  `u_staging.g_entry[53].entry_q[26]_reg` without access (DRT-1231), as on
+  revisions C and D (R29, R31), and went on after the nets of the cells
+  within 2 um of it lost their wires (R36). The ECO rounds' whole route was
+  not carried over to the spare stage.
 - Revision F's link token is one bit, set by both resets at once and changed
   each time `up` falls. A false match needs a change of the token while an
   earlier change is still unechoed, which the rule that `up` rises only on a
@@ -360,7 +374,7 @@ Debian package `rumur`.
 | `make handoff` | Writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A to D and F to `build/handoff/reva` to `revf`, each with a manifest (`make handoff-revd` writes one). Revision F ships the SDC of both signed-off modes, the others the flow's. Revision E's hand-off is release 1.2's |
 | `make signoff` | Revisions A and B: builds both levels to GDS and runs `signoff run` on their four configurations and every own check. `make signoff-reva` and `make signoff-revb` run one revision |
 | `make -j2 signoff-revc` | Revision C: builds revision B's databases, which its pin check compares with, and revision C to GDS beside them, then runs `signoff run` on both revision C configurations and every own check |
-| `make -j3 release` | Release 1.3: builds revisions C, D and F, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_revf` with every own check of D and F, the spare check's faults, and the hand-off of C, D and F, and prints revision C's MD5 sums. Not yet run: revision F's top is not finished, and revision D's top was last signed off at the release bars in R33. Release 1.2's target, with revision E, runs at `9a4f9d0` (R33, 3 h 55 min from a clean clone) |
+| `make -j3 release` | Release 1.3: builds revisions C, D and F, runs `signoff run --release` on `lag_slice_revd`, `lag_top_revd` and `lag_top_revf` with every own check of D and F, the spare check's faults, and the hand-off of C, D and F, and prints revision C's MD5 sums. Not yet run: revision F's top does not pass sign-off (R36), and revision D's top was last signed off at the release bars in R33. Release 1.2's target, with revision E, runs at `9a4f9d0` (R33, 3 h 55 min from a clean clone) |
 | `make -j3 release-1.1` | Release 1.1: builds the databases of revisions A, B and C in one make, runs `signoff run --release` on all six configurations with every own check of each revision (scan shift, reset-x, flat timing in both modes, and the ECO flop check of revision B), then their hand-off |
 
 `make -j3 release` (now `release-1.1`) from a clean clone of `893d6e0`
