@@ -31,3 +31,11 @@ set eco_skip_when_met {}
 # Both ECO rounds take every wire off once their cells are legal and route
 # the top again from a new global route (flow/top/eco.tcl)
 set eco_full_route {eco eco2}
+
+# The second round's area recovery keeps its hands off the drivers of nets
+# whose pins lie 30 um or more apart, the repeaters of the long wires among
+# them (flow/top/eco.tcl). At 100% of the paths and with no such limit, it
+# took 1,293 of those repeaters down to BUFx2 and the finished top missed
+# setup by 42.8 ps (R36). On the first round's database, 3,535 nets have
+# pins 30 um or more apart and 5,174 20 um or more (R36).
+set eco_recovery_keep_um 30

@@ -255,11 +255,58 @@ unset_case_analysis [get_ports scan_en]
 
 # Where the settings ask it of this round, size down the cells of paths
 # that keep the round's setup margin, then repair slew and capacitance again
+#
+# The repairs read a net whose driver or loads they change without its
+# extracted wire (EST-0027), so a small driver of a long wire looks fast to
+# them. On R36's top, the second round's recovery took 1,293 repeaters of
+# long wires from BUFx6f, BUFx12f or BUFx16f down to BUFx2, and the routed
+# top then missed setup by 42.8 ps and the slew limit at 55 pins. The
+# drivers of nets whose pins lie at least eco_recovery_keep_um apart, in x
+# and y together, are therefore kept out of the recovery.
+proc pin_spread_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$spread / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 if {[info exists eco_area_recovery] && [dict exists $eco_area_recovery $stage]} {
   set area_before [cell_area_um2]
+  set kept_drivers {}
+  if {[info exists eco_recovery_keep_um]} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [pin_spread_um $net] < $eco_recovery_keep_um} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend kept_drivers $inst
+        }
+      }
+    }
+    puts "$stage: [llength $kept_drivers] drivers of nets with pins $eco_recovery_keep_um um or more apart kept out of the area recovery"
+  }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -recover_power [dict get $eco_area_recovery $stage] -setup_margin $round_setup_margin
   unset_case_analysis [get_ports scan_en]
+  foreach inst $kept_drivers {
+    $inst setDoNotTouch 0
+  }
   set area_recovered [cell_area_um2]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   puts [format "%s: area recovery at %s%% of the paths: %.1f um2 of cells, %.1f after it, %.1f after the slew repair" \
