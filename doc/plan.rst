@@ -905,8 +905,11 @@ runs, where revision C's second round writes its input unchanged when that
 meets every limit. On R36's top it resized 2,367 cells and took 1,293
 repeaters of long wires from BUFx6f, BUFx12f or BUFx16f down to BUFx2, and
 the finished top missed setup by 42.8 ps at SS on the net from
-``bc_data[41]_reg`` over the slices to ``u_slice7``: the recovery is to
-leave those repeaters alone, which it does not yet do.
+``bc_data[41]_reg`` over the slices to ``u_slice7``. The recovery now
+leaves the drivers of nets whose pins lie 30 um or more apart alone
+(``eco_recovery_keep_um``); so run, it took 46.9 um2 off, and the routed
+top still missed setup by 34.3 ps at SS on the slices' copy outputs before
+its spares (R36).
 
 Revision F's two ECO rounds take every wire off once their cells are legal,
 and route the whole top again from a new global route, as the route stage

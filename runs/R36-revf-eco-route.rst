@@ -152,8 +152,50 @@ beside the flat timing and the scan shift of the same top:
            fail setup/func/SS: -0.042795 ns (at least 0), bc_data[41]_reg/QN to u_slice7/bc_data[41]; 53 of 10182 endpoints miss, by 0.4968 ns in all
            fail output_setup/func/SS: -0.002999 ns (at least 0), u_slice3/cpy_dest[0] to cpy_dest[18]; 2 of 1192 endpoints miss, by 0.004746 ns in all
 
-lock, size, structure, equiv, placement, parasitics, grid and crossings
-passed; rebuilt and antenna do not apply.
+   FAIL  clocks       14 of 16 items passed, 1559 s
+           fail slew/func/TT: 64.941 ps (at most 60), u_staging.g_entry[11].entry_q[8]_reg/CLK; 10 of 3739 pins over
+           fail slew/shift/TT: 64.941 ps (at most 60), u_staging.g_entry[11].entry_q[8]_reg/CLK; 10 of 3739 pins over
+
+lock, size, structure, equiv, placement, parasitics, grid, crossings,
+design, macros, bench, coverage, power, routing, gatesim, lvs, ir,
+exceptions, constrained and sdc passed; rebuilt and antenna do not apply.
+drc passed (3 of 3 items, 4,244 s; the deck ran on a share of the die's
+windows, as at every top). The verdict:
+
+.. code-block:: text
+
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail setup_slack_ns: -0.042795 (at least 0.01)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lag_top_revf: run once with --record, and commit it
+   SIGNOFF FAIL lag_top_revf (not signed off): 26 passed; failed: slack, clocks, electrical, goals, record; not applicable: antenna, rebuilt, faults
+   figures: ... synth_cells=14086 ... cell_area_um2=3348.1 wire_length_um=4.9452e+05 power_mw=288.47 period_ns=1 setup_slack_ns=-0.042795 hold_slack_ns=0.006356 timed_endpoints=22815 exceptions=1 excepted_endpoints=0
+
+The area (3,348.1 um2) and power (288.47 mW) goals are met; the record
+check wants a row that only a passing run with ``--record`` writes.
+
+The ten clock pins over the limit are those of staging-file entry 11's
+flops behind ``clkbuf_2_3_0_u_staging.g_entry[11].entry_clk``, a BUFx24,
+the largest that the ECO rounds' clock slew repair takes; both rounds read
+10 of them over 60 ps at SS and could size it up no further. The round
+before them read 14, then 7 after three upsizings.
+
+Own checks on the same top, beside the sign-off:
+
+.. code-block:: text
+
+   scan shift lag_top: PASS (35 chains, 34283 flops, 2145 s)
+   flat: setup WNS (ps)                                    -93.7  limit        0  FAIL   (func, SS)
+   flat: hold WNS (ps)                                       6.4  limit        0  PASS   (func, FF)
+   flat timing func SS: FAIL
+   flat timing func FF: PASS
+   flat timing shift SS: PASS
+   flat timing shift FF: PASS
+
+Flat timing read the clock from the block pin at 436.3 ps, 55.2 ps of skew
+over the flops, 159.9 to 161.0 ps inside the slices, and ``axi_clk`` at
+422.7 ps with 5.4 ps of skew. The spare check, reset-x and the hand-off
+were not run on this top.
 
 Revision D's slice at the release bars
 --------------------------------------
@@ -168,3 +210,52 @@ Revision D's slice at the release bars
 
 with the floorplan check of revision C's placed slice; setup +37.0 ps,
 hold +9.3 ps.
+
+The second round again, with the long nets' drivers held
+--------------------------------------------------------
+
+``a982d57`` keeps the drivers of nets whose pins lie 30 um or more apart
+out of the recovery (``eco_recovery_keep_um``). On the first round's
+database, 3,535 nets qualify at 30 um and 5,174 at 20 um (pin spread in x
+and y together, by a script outside the flow). The first round's outputs
+were given a new date, since the change reaches only the second round, and
+the second round ran again:
+
+.. code-block:: text
+
+   eco2: 3521 drivers of nets with pins 30 um or more apart kept out of the area recovery
+   eco2: area recovery at 100% of the paths: 3547.9 um2 of cells, 3501.0 after it, 3501.0 after the slew repair
+   eco2: hold repair: 0 cells for shift paths at 6 ps, 184 cells for port paths at 13 ps, 0 cells for register paths at 10 ps, 0 cells for macro paths at 12 ps
+   eco2: 1620 new, moved or resized cells; every wire taken off, 28415 nets to route again
+
+The recovery now takes 46.9 um2. With the 184 hold cells (BUFx2, about
+13.4 um2) and the spares' 25.19 um2 the top would hold about 3,540 um2,
+4.6 um2 over the goal of 3,535 um2.
+Its route left 7,196, 999, 630, 5 and 0 violations. Extracted by the flow's
+extraction script into a folder outside the build, and read by a copy of
+``eco.tcl`` that stops after its first timing lines (a third round named in
+the copy's settings only):
+
+.. code-block:: text
+
+   eco3: before: func: setup WNS -34.3 ps, TNS -285.9 ps at the slow corner; func: hold WNS 2.2 ps at the fast corner; func: cells 25277 (LVT 1912, RVT 22764, SLVT 601, SLVT share 2.4%); shift and func: hold WNS 2.2 ps at the fast corner; clock: top flops 437.7 ps, axi_clk flops 445.2 ps, slice pins 259.1 ps at the slow corner
+
+The worst paths now run from the slices to the copy outputs
+(``u_slice2`` to ``cpy_valid[2]`` at -34.3 ps, ``u_slice3`` to
+``cpy_dest[18]`` at -32.4 ps), which carry no allowance, so the top still
+misses setup after its second round, and its hold margin fell to +2.2 ps.
+The spare stage, finish and sign-off were not run on this database; the
+build's finished top (``build/revf/lag_top``) is still the one signed off
+above, and is out of date against it.
+
+What the next run needs, from these figures: a round that repairs setup
+on the routed wires of a whole route without the recovery's losses (the
+first round lost 24.7 ps to its own route, the second's rerun left the
+copy outputs 34 ps short), a mend for entry 11's clock slew, and the spare
+stage's route, which took 7,731 s here.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME in clean clones: ``8cc7107``,
+``0c1d8f4`` and ``a982d57``, 18 passed, 0 failed, exit status 0, each.

@@ -80,8 +80,10 @@ finished top is not signed off: `signoff run --release` on `lag_top_revf`
 failed its slack check (setup -42.8 ps at SS, `bc_data[41]_reg` to
 `u_slice7`, 53 of 10,182 endpoints; output setup -3.0 ps) and its electrical
 check (55 pins over the 320 ps slew limit at SS), since the second round's
-area recovery took 1,293 repeaters of long wires down to BUFx2 (R36, weak
-points below). Its own checks and hand-off have not run on a signed-off top.
+area recovery took 1,293 repeaters of long wires down to BUFx2, and its
+clocks check (ten clock pins of one staging-file entry at 64.9 ps at TT);
+flat timing read -93.7 ps at SS (R36, weak points below). Its hand-off is
+not written.
 Revision E's metal ECO (`flow/reve/top_eco.tcl`,
 `signoff/lag_top_reve.toml`) stays in the tree outside the build and CI,
 and runs at `9a4f9d0` (R32, R33), and `scripts/reve_paths.tcl` at
@@ -134,7 +136,7 @@ above.
 | `lag_top`, revision D (`lag_top_revd`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 | `lag_top`, revision E (`lag_top_reve`) | SIGNOFF PASS, 30 checks, release 1.2 | R33 |
 | `lag_slice`, revision D, again for revision F | SIGNOFF PASS, 30 checks, at the release bars on this machine's build, with its scan shift, floorplan and spare checks | R34, R35, R36 |
-| `lag_top`, revision F (`lag_top_revf`) | not signed off: function checks pass; the finished top fails slack (setup -42.8 ps at SS) and electrical (55 pins over the slew limit at SS) | R34, R36 |
+| `lag_top`, revision F (`lag_top_revf`) | not signed off: SIGNOFF FAIL, 26 checks passed; the finished top fails slack (setup -42.8 ps at SS), electrical (55 pins over the slew limit at SS) and clocks (10 clock pins at 64.9 ps at TT), and the setup goal; drc, lvs, ir, power and area pass; scan shift passes | R34, R36 |
 
 **RTL freeze.** Revision A's RTL is frozen at commit `5f4c9f2`; `make`
 rebuilds revision A exactly. Revision B's RTL and bench changes are the
@@ -151,9 +153,9 @@ each from one clean run, and revision F's RTL, bench test, function
 sign-off and flow, the cause of revision F's setup loss at the top
 (R35), and the cause of its first ECO round's route failure, mended by
 routing each round's top whole (R36). Open: revision F's second ECO round,
-whose area recovery took the long wires' repeaters down, and its sign-off,
-own checks and hand-off (R36, `signoff/pending`), and revision C's three
-misses, which
+whose area recovery took the long wires' repeaters down, the clock slew of
+one staging-file entry, and the top's sign-off, own checks and hand-off
+(R36, `signoff/pending`), and revision C's three misses, which
 revisions D and E keep: the south row's slice clock pins at 261.6 to 264.1 ps
 against the goal of 260 ps; the top's 2,556 hold buffers against the goal
 of 2,000; and the slice's 1,374 against 1,000. `signoff/pending` lists all
@@ -234,14 +236,25 @@ Open and weak points:
   recovery (`repair_timing -recover_power 100` with a setup margin of 60 ps)
   resized 2,367 cells, among them 1,372 repeaters of long wires, 1,293 of
   them from BUFx6f, BUFx12f or BUFx16f to BUFx2, and took 242 um2 off the
-  cells; the finished top then read setup -42.8 ps at SS on the net from
-  `bc_data[41]_reg` over the slices to `u_slice7`, and 55 pins over the slew
-  limit at SS, with hold +6.4 ps at FF and 3,348.1 um2 of cells (R36). The
-  recovery is to leave those repeaters alone; without any recovery the top
-  would stand near 3,587 um2 with its spares, over the goal of 3,535 um2.
-  The first round changed setup from +4.2 ps to -20.5 ps with the 30 ps
-  allowance at the slices' clock pins that the rounds repair to, since its
-  repairs were judged on wires that it then routed again.
+  cells. The finished top then read setup -42.8 ps at SS in sign-off (53
+  endpoints, the worst on the net from `bc_data[41]_reg` over the slices to
+  `u_slice7`) and -93.7 ps in flat timing, and 55 pins over the slew limit
+  at SS, with hold +6.4 ps at FF and 3,348.1 um2 of cells. Its scan shift
+  passed (35 chains, 34,283 flops). The second round now keeps the drivers
+  of nets whose pins lie 30 um or more apart out of the recovery
+  (`eco_recovery_keep_um`); run again with it, the round recovered 46.9 um2
+  instead of 242, and the routed top then read setup -34.3 ps at SS on the
+  slices' copy outputs and hold +2.2 ps at FF, so the top stays short (R36,
+  before its spares). Without any recovery the top would stand near 3,587
+  um2 with its spares, over the goal of 3,535 um2. The first round changed
+  setup from +4.2 ps to -20.5 ps with the 30 ps allowance at the slices'
+  clock pins that the rounds repair to, since its repairs were judged on
+  wires that it then routed again.
+- Sign-off also reads ten clock pins of staging-file entry 11 at 64.9 ps at
+  TT, over the 60 ps limit (R36). They hang on
+  `clkbuf_2_3_0_u_staging.g_entry[11].entry_clk`, a BUFx24, the largest size
+  that the ECO rounds' clock slew repair takes, and both rounds left ten of
+  them over 60 ps at SS. Nothing in the flow mends it yet.
 - The spare stage routes its tie nets with every other wire held, then
   routes them again with their neighbours. On revision F's top that second
   route stopped on the scan enable pin of
